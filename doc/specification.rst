@@ -1,0 +1,357 @@
+L2 cache slice specification
+============================
+
+The slice is one of 768 slices of a 48 MB GPU L2 cache. It holds 64 KB as 64 sets of 8 ways. Each 128-byte line has four 32-byte sectors with their own state. Requests arrive from the crossbar, misses and dirty victims leave for the neighbouring miss controller, which returns fills, and control registers are reached over AXI4-Lite. The block is one flat level, ``l2_slice``, implemented in ASAP7 and signed off at 943 ps (1.06 GHz) at SS, 0.63 V and 100 C, with hold also at FF.
+
+A byte address splits as follows.
+
+========== ======== ==========================
+Field      Bits     Use
+========== ======== ==========================
+tag        39:13    27-bit tag
+set        12:7     set index
+sector     6:5      sector within the line
+byte       4:0      byte within the sector
+========== ======== ==========================
+
+Every request covers one sector. A read returns 32 bytes. A write carries 32 bytes and a 32-bit byte mask, and is a full-sector write when every mask bit is set and a partial write otherwise. Ports, registers and the outcome of colliding requests are given in the interface specification (``doc/interface.rst``).
+
+Units
+-----
+
+=================== ===================================================================================== ================
+Unit (module)       Function                                                                              Planned cells
+=================== ===================================================================================== ================
+``req_queue``       Request FIFO of ``QUEUE_DEPTH`` entries (2 to 8)                                      4,000
+``persist_policy``  Window and hash classification of a line address                                      1,500
+``ctl_regs``        AXI4-Lite slave and control registers on ``ctl_clk``, strobes into the core domain     2,500
+``tag_pipe``        Issue arbiter, tag compare, set-state read, update and forwarding, tag writes, replay  4,500
+``victim_select``   Victim choice, persisting marks, count and cap, demotion and clearing walker          2,500
+``data_path``       Data and check-bit macros, way mux, SEC-DED, byte merge, write-back buffer            16,000
+``rsp_buffer``      Response FIFO with credits reserved at issue                                          5,500
+``miss_buffer``     In-order miss and evict FIFO with entries reserved at issue                           5,000
+``fill_buffer``     Two-entry skid buffer on the fill input                                               1,500
+=================== ===================================================================================== ================
+
+The planned total is 43,000 cells against the 48,000 of the requirements. The first synthesis replaces these estimates, and ``QUEUE_DEPTH`` is then set within its range to come nearest 48,000 cells (see the run records).
+
+SRAMs, clock gates and reset synchronizers stand behind wrappers: ``data_ram``, ``check_ram``, ``tag_ram``, ``state_ram``, ``clock_gate`` and ``reset_sync``.
+
+Pipeline
+--------
+
+The pipeline never stalls after issue. An operation is issued only when every buffer entry it may need is free, and it reserves them at issue. Unused reservations are returned at T.
+
+====== ============ =====================================================================================================
+Stage  Edge         Work
+====== ============ =====================================================================================================
+A      0            Request written into ``req_queue``
+I      1            Arbitration, tag macro and both state register files addressed, classification of the line address
+T      2            Tag compare, sector state, hit or miss, victim choice, age and persisting update, state files written
+D      3            One data macro and the check-bit macro capture address, enable and write data
+E      4            Macro output through the way mux, with the check bits
+C      5            SEC-DED decode and correction, byte merge, response and miss FIFO entries written
+R      6            ``xbar_rsp_valid`` and data sampled by the crossbar
+====== ============ =====================================================================================================
+
+An uncontended read hit is accepted at edge 0 and its response is sampled at edge 6, one edge inside the limit of 7 cycles. The queue does not bypass its storage, since the entry written at edge 0 is already at the head for the arbitration that ends at edge 1.
+
+Operations and issue priority
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One operation is issued per cycle, in this order of priority:
+
+1. Evict read, which reads one further dirty sector of a victim.
+2. Fill, from the fill buffer.
+3. Write-back, which writes a merged partial write.
+4. Replay, the head of the replay buffer.
+5. Walker slot, at most one cycle in two while a walk runs.
+6. New request, the head of ``req_queue``.
+
+Requests and replays read the tag macro at I. Fills, requests, replays and walker slots read both state register files at I. Evict reads and write-backs use neither. The table gives what each operation reserves at issue.
+
+============== ================ ==================== ============= ==================
+Operation      Response entry   Miss FIFO entries    Replay entry  Write-back entry
+============== ================ ==================== ============= ==================
+New request    1                2                    1             1 if partial
+Replay         held             2                    held          1 if partial
+Evict read     0                1                    0             0
+Fill           1                0                    0             0
+Write-back     0                0                    0             released at D
+Walker slot    0                0                    0             0
+============== ================ ==================== ============= ==================
+
+A request that goes to replay keeps its response entry and its replay entry. A request that hits returns its miss FIFO entries at T, and a request that misses returns its response entry at T, since its response is made when its fill passes the pipeline.
+
+Set-state loop
+~~~~~~~~~~~~~~
+
+At T the operation combines the tag word, the sector states, the ages and the persisting bits of its set, decides hit or miss and the victim, and writes the new sector state and policy state into the register files at edge 2. The register files have separate read and write ports, but a read and a write of the same set at the same edge return the old word, so the new state is also held in a forward register. An operation at T whose set equals that of the operation at T one cycle earlier takes the forwarded state in place of its read. Only the immediately preceding operation can be unseen by a read, so one forward register is enough.
+
+This loop (state read or forward, tag hit vector, victim and update, forward register and register file write data) is the one single-cycle loop of the design. It must keep at least 120 ps of setup slack at SS in Rev A, because the Rev B cap rule is added inside it.
+
+Tag writes
+~~~~~~~~~~
+
+The tag macro is single-ported and has no write mask. An allocating operation writes the whole tag word of its set at its D edge, and no request or replay is issued at that edge. Evict reads, fills, write-backs and walker slots may be issued then, since they do not read the tags. The tag word written is the word that T saw after forwarding, so an allocation in flight for that set (the operation one cycle ahead) is merged in. An operation issued two or more cycles behind an allocation reads the macro after its write.
+
+Hits and writes
+~~~~~~~~~~~~~~~
+
+A read hit reads the sector at D and returns it, corrected, through the response FIFO at C. A full-sector write hit writes the sector and fresh check bits at D and responds at C without data, and the sector becomes dirty. Both make the way the youngest in the set.
+
+A partial write hit reads the sector at D, corrects it, merges the written bytes at C and places the merged sector in the two-entry write-back buffer, which reissues it as a write-back. The write response is made at C. Requests and replays to the same set are held at issue from the partial write's issue until its write-back has written at D, so that later reads see the merged data. The sector is marked dirty at the partial write's T.
+
+Misses
+~~~~~~
+
+A request misses when no valid way holds its tag (line miss) or when a way holds its tag but the sector is invalid (sector miss). A sector miss takes no victim. It marks the sector pending in that way and sends a miss. A line miss chooses a victim way (see Victim choice), writes the new tag, marks the requested sector pending and the others invalid, and sends a miss. Every miss allocates. When every way of the set has a pending sector, the request goes to the replay buffer and waits for a fill of that set.
+
+A read miss sends a miss entry of kind read. A write miss, full or partial, sends a miss entry of kind write that carries the data and byte mask. The miss controller merges them into the sector and returns the fill with ``dirty`` set, so the slice never merges a write into a missing sector.
+
+A dirty victim's sectors leave as evict entries. The first dirty sector is read in the missing request's own D slot. Each further dirty sector is read by an evict read issued right after T at top priority. The miss entry is written into the miss FIFO in the same cycle as the last evict entry, right behind it. The miss FIFO is written only at C and in pipeline order, so the miss controller sees a line's evict entries before the miss that replaced it and before any later miss for that line.
+
+Replay
+~~~~~~
+
+No secondary miss is ever sent. The replay buffer holds four operations, in order, each with its request fields and the condition that wakes it:
+
+================================================================ ===============================================
+Cause at T                                                       Wakes when
+================================================================ ===============================================
+Sector pending                                                   A fill of that set, way and sector passes T
+Earlier request to the same sector waiting in replay             The earlier entry leaves the buffer
+Every way of the set has a pending sector                        A fill of that set passes T
+Old line of a dirty victim whose evict reads are not all issued  The last evict read of that victim is issued
+================================================================ ===============================================
+
+The last case arises for the one operation that reaches T right behind a dirty-victim miss and targets the victim's old line. If it went on, its own miss would be written into the miss FIFO ahead of the old line's evict entries. It wakes without a fill, because no miss for the old line is outstanding.
+
+Only the head of the buffer is reissued, and only when its condition holds. At most one replayed operation is in flight, and its entry stays in the buffer until its T, so that a new request to the same sector behind it still finds it there and goes to replay as well. A reissued operation that meets a new cause at T stays at the head with the new condition.
+
+Fills
+~~~~~
+
+A fill is issued from the fill buffer with a response entry reserved. At T it sets the sector clean, or dirty when ``dirty`` is set, and clears pending. Fills do not change ages. At D it writes the sector and its check bits, with the poison check code in every word when ``err`` is set. At C it makes the response: the fill data for a read miss, no data for a write miss (``dirty`` set), and ``err[1]`` when the fill's ``err`` is set. Replay entries waiting for the sector wake once the fill has passed T.
+
+Buffer depths
+~~~~~~~~~~~~~
+
+The response FIFO must sustain one response per cycle. An entry reserved at issue (edge n) is written at C (edge n+4), read at edge n+5 at the earliest and free for the issue at edge n+6, so six entries are in use in the steady state. The FIFO has 8 entries. The miss FIFO has 8 entries, so that a request (two entries) and three evict reads of the victim ahead of it fit. The replay buffer has 4 entries, the write-back buffer 2 and the fill buffer 2.
+
+Memories
+--------
+
+=================== ===================== ============ ================================================================== =======================
+Instance            Macro                 Words x bits Content                                                            Address
+=================== ===================== ============ ================================================================== =======================
+``data_ram`` x8     fakeram7_256x256      256 x 256    One way's sectors                                                  {set, sector}
+``check_ram``       fakeram7_2048x39      2048 x 39    Check bits of one sector, four 8-bit codes, bits 38:32 written 0    {way, set, sector}
+``tag_ram``         fakeram7_64x256       64 x 256     Eight 32-bit entries, tag in bits 26:0, bits 31:27 written 0      set
+``sector_state``    fakeregfile_64x64     64 x 64      Eight ways x four sectors x 2-bit state                            set
+``policy_state``    fakeregfile_64x64     64 x 64      Eight ways x (3-bit age, persisting bit), bits 63:32 written 0     set
+=================== ===================== ============ ================================================================== =======================
+
+Way w's tag entry is bits 32w+31:32w. In the sector state word, way w and sector s is bits 8w+2s+1:8w+2s, coded 0 invalid, 1 pending, 2 clean and 3 dirty. In the policy word, way w has its age in bits 4w+2:4w and its persisting bit in bit 4w+3. Word j (0 to 3) of a sector is data bits 64j+63:64j, and its check code is check bits 8j+7:8j.
+
+The data macros have no write mask, so a partial write is a read-modify-write. Every macro enable is held off while ``scan_en`` is high, so shifting never writes a memory. The kit ships no model for fakeram7_64x256, and its register file model has other ports than its view, so the project has its own models of both. The kit's fakeram models OR a write into the old word, and the project's models write the word.
+
+Persisting policy
+-----------------
+
+Classification
+~~~~~~~~~~~~~~
+
+Each of the four windows has a base page, a size in 4 KB pages, an 8-bit ratio and an enable. A line address ``line = addr[39:7]`` (33 bits) lies in window i when the window is enabled and ``base_i <= addr[39:12] < base_i + size_i``, computed without overflow. The hash is
+
+``hash = line[7:0] ^ line[15:8] ^ line[23:16] ^ line[31:24] ^ {7'b0, line[32]}``
+
+and the line qualifies when, for some window i that contains it, ``hash < ratio_i``. A request is classified at I against the window registers of that cycle, and a replayed request again when it is reissued. The hash depends on the line address alone, so the same lines qualify on every pass.
+
+Marks, count and cap
+~~~~~~~~~~~~~~~~~~~~
+
+Each way has a persisting mark. The count is the number of marks in the slice (0 to 512), and the cap is a control register (reset value 512). The count changes only with the marks:
+
+* A line miss by a qualifying request first removes the victim's mark, if it has one. The new line is marked when the count, after that removal, is below the cap (at-cap otherwise). Rev A inserts the line unmarked at the cap.
+* A hit or sector miss by a qualifying request on an unmarked line marks it when the count is below the cap.
+* A non-qualifying access never changes a mark.
+* The demotion walker clears marks, and the count falls by the number cleared.
+
+Victim choice
+~~~~~~~~~~~~~
+
+Ways with a pending sector are never victims. Among the others the victim is the oldest unmarked way. Only when every remaining way is marked is the oldest marked way taken, and its mark is removed. When no way remains, the request goes to replay.
+
+Ages are a permutation of 0 to 7 in each set, 7 being the oldest. A hit or an allocation of way w makes w age 0 and adds one to every way that was younger than w. After a core reset way w has age 7 - w.
+
+Demotion and clearing walks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A demotion walk is requested by writing 1 to the command register, or by writing the cap with a value below the count at the time the write reaches the core. The walker takes one issue slot in two, reads the policy word of one set at I, clears every mark of that set at T and lowers the count by the number cleared. It walks sets 0 to 63 and then stops. A walk request while a walk runs restarts the walker at set 0, so every mark that was present at the last request is cleared when the walk ends. Rev A has no other effect of such a request (see Rev B).
+
+After a core reset the clearing walk writes every set of both register files, one set a cycle: every sector invalid, ages 7 - w and no marks. The count is zero. ``xbar_req_ready`` and ``mc_fill_ready`` stay low until it ends, 64 cycles after the synchronized reset is released.
+
+Error correction
+----------------
+
+Each 64-bit word has an 8-bit SEC-DED check code (Hsiao, 72,64). Data bit i of a word has an 8-bit column: for i from 0 to 55 the i-th 8-bit value of weight three in increasing numeric order, and for i from 56 to 63 the (i-56)-th value of weight five in increasing order. Check bit k has the column with only bit k set. The check code is the XOR of the columns of the data bits that are one. The syndrome is the received code XOR the code of the received data. A zero syndrome is a clean word. A syndrome that equals one column is a single error in that bit, which is corrected. Any other syndrome is uncorrectable.
+
+The poison code of a word is its check code XOR 0x03. Its syndrome has weight two, so it always decodes as uncorrectable.
+
+A response's ``err[0]`` is set when some word of the sector was corrected, and ``err[1]`` when some word was uncorrectable. Corrected data is not written back. An evict entry carries the sector as read (corrected where possible) and ``mc_miss_err`` set when some word was uncorrectable.
+
+A partial write corrects the words it reads. A word whose mask bytes are all set takes the new data and a fresh code. Any other word that had an uncorrectable error is written with the poison code over the merged data, and the response carries ``err[1]``.
+
+Error injection arms one flip of one or two bits of one word in the next sector write (full write, write-back or fill). The positions 0 to 63 select data bits and 64 to 71 select check bits 0 to 7 of that word's code.
+
+Clocks and resets
+-----------------
+
+=========== ========== ============== ============== ===========================================================
+Clock       Port       Function mode  Shift mode     Sinks
+=========== ========== ============== ============== ===========================================================
+``clk``     clk        0.943 ns       10 ns          Every register but the control registers, all 12 macros
+``ctl_clk`` ctl_clk    1.886 ns       10 ns          ``ctl_regs``
+=========== ========== ============== ============== ===========================================================
+
+``ctl_clk`` is ``clk`` divided by two outside the slice, with rising edges aligned. The clocks are synchronous, so paths between them are timed by static timing analysis and need no synchronizer. A control-domain event (a command write, a cap write, an injection arm, a status write) toggles a register in the control domain, and the core domain compares it with its own copy, which gives exactly one single-cycle strobe per event.
+
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each is asserted asynchronously and released through a two-stage ``reset_sync``. All other registers use the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. Every ready and valid output is the AND of its register and its domain's synchronized reset, so it falls as soon as the reset asserts.
+
+============= =============================== ===========================================================================
+Reset         Minimum length                  Effect of this reset alone
+============= =============================== ===========================================================================
+``rst_n``     4 cycles of ``ctl_clk`` (8 of   Queue, pipeline, buffers and replay emptied, every transfer in flight on the
+              ``clk``)                        crossbar and miss ports dropped, clearing walk, count zero, a running
+                                              demotion walk and an armed injection cancelled. Windows and cap keep
+                                              their values. The AXI4-Lite slave accepts nothing until the clearing walk
+                                              ends. A control-domain event in flight is dropped without a strobe.
+``ctl_rst_n`` 4 cycles of ``ctl_clk``         Windows disabled (base, size and ratio zero), cap 512, injection fields
+                                              zero and an armed injection cancelled, AXI4-Lite transfers in flight
+                                              dropped. Cache contents, marks, count and a running walk are kept, and no
+                                              walk starts. No strobe reaches the core domain.
+============= =============================== ===========================================================================
+
+The minimum length covers the two-stage synchronizer of each domain, the two-cycle transfer of a control event and one ``ctl_clk`` cycle for the AXI4-Lite handshake, with margin. Both resets may be asserted together and released in either order. ``rst_n`` is the reset of the whole core clock domain of the L2 partition, so the crossbar port and the miss controller are reset with it and no transfer from before a core reset is answered after it.
+
+Modes, scan and clock gating
+----------------------------
+
+======== ============== ============ ==========================================
+Mode     ``scan_mode``  ``scan_en``  Clocks
+======== ============== ============ ==========================================
+func     0              0            0.943 ns and 1.886 ns
+shift    1              1            both 10 ns
+======== ============== ============ ==========================================
+
+Scan is full scan with mux-D flops in eight balanced chains (``scan_in[7:0]`` to ``scan_out[7:0]``). Control-domain flops stand on chains of their own. Flops are replaced and stitched by location in the layout flow, so the RTL has the scan ports with ``scan_out`` tied low. The reset synchronizers stay off the chains and are bypassed by ``scan_mode``, and ``scan_out`` is gated by ``scan_mode``, so it is constant in function mode. Clock gates are integrated clock gating cells with their test enable on ``scan_en``, on the queue entries, buffer entries and wide pipeline registers.
+
+Unit interfaces
+---------------
+
+Units talk over registered interfaces. The tables give each group of signals between units, named from the sender.
+
+Issue to data path
+~~~~~~~~~~~~~~~~~~
+
+``tag_pipe`` registers one operation for D at the end of T (signal prefix ``d_``). ``data_path`` carries it through E and C.
+
+======================= ===============================================================================================
+Signal                  Meaning
+======================= ===============================================================================================
+d_valid                 An operation is at D
+d_access                A data macro and the check-bit macro are accessed at D
+d_access_write          The access writes d_data with fresh check bits (poison per d_poison); else it reads
+d_way, d_set, d_sector  Address of the access
+d_rsp                   Write a response entry at C
+d_rsp_data              The response carries data: the corrected read data, or d_data for a fill
+d_id                    Identifier of the response or miss
+d_fill                  A fill: d_data is the fill data, and d_fill_err gives ``err[1]`` and poison on every word
+d_merge                 A partial write: merge d_data under d_mask into the read data at C and push a write-back
+d_evict                 Write an evict entry at C from the read data, with address d_evict_addr[39:5]
+d_miss                  Write a miss entry at C, behind the evict entry when both are set
+d_miss_kind             0 read miss, 1 write miss
+d_miss_addr[39:5]       Sector address of the miss, with d_way the allocated way
+d_data[255:0]           Write data, fill data, write-back data, or the write miss's data
+d_mask[31:0]            Byte mask of a partial write or write miss
+d_poison[3:0]           Words to store with the poison code (write-back)
+======================= ===============================================================================================
+
+A missing request's own operation has d_access set only when the victim is dirty, and reads the victim's first dirty sector. The evict address of a request that missed is the victim's old line with that sector. The miss entry rides on the last evict entry, so d_miss is set on the request's own operation only when the victim has at most one dirty sector, and otherwise on the last evict read.
+
+Write-back buffer
+~~~~~~~~~~~~~~~~~
+
+``data_path`` holds up to two merged sectors (``wb_valid``, ``wb_way``, ``wb_set``, ``wb_sector``, ``wb_data``, ``wb_poison``) for the head entry, and ``tag_pipe`` pops the head with ``wb_issue`` when it issues the write-back. ``tag_pipe`` reserves an entry at the issue of a partial write (counting in its own register against the depth of two) and frees it at ``wb_issue``.
+
+Buffer credits
+~~~~~~~~~~~~~~
+
+``rsp_buffer`` and ``miss_buffer`` keep a count of reserved entries beside their occupancy. ``tag_pipe`` sends ``rsp_reserve`` and ``miss_reserve[1:0]`` at issue and ``rsp_unreserve`` and ``miss_unreserve[1:0]`` at T. ``data_path`` sends ``rsp_push`` at C, and ``miss_push[1:0]`` (0, 1 or 2 entries, evict first). A push consumes a reservation. Each buffer gives ``rsp_credit`` (at least one entry free and unreserved) and ``miss_credit1`` and ``miss_credit2`` (at least one or two), computed from registers so that they already count the issue of the edge before.
+
+Control to core
+~~~~~~~~~~~~~~~
+
+``ctl_regs`` gives the window registers and the cap as plain control-domain registers, timed into the core domain, and these single-cycle core-domain strobes: ``walk_command``, ``cap_write`` (the cap already updated), ``inject_arm`` and ``inject_cancel`` (with the injection fields) and ``overlap_clear``. The core returns ``count``, ``walk_busy``, ``clearing``, ``overlap_q`` and ``inject_armed`` for STATUS and ECC_INJECT. ``victim_select`` raises ``walk_request`` on ``walk_command`` or on ``cap_write`` with the cap below the count.
+
+Floorplan
+---------
+
+The outline is an L whose bounding box is sized so that standard cells and macros fill 52% of the L's core area. The miss controller's notch is a fifth of the bounding box at the north-east corner. The first outline is 300 x 278 um with a notch 185 um wide and 90 um tall. The eight data macros form an array of two rows and four columns, flush with the south and east core edges under the notch, with pairs of macros facing each other across two vertical channels about 30 um wide. A channel holds the write-data fan-out and the first 4:1 stage of the way mux of its four macros, and a final 2:1 stage sits at the array's west side. A 20 um strip between the array and the notch's south-facing edge holds the miss buffer. The check-bit macro stands west of the array with its pins facing west. The tag macro and both register files sit at the elbow of the L with the set-state logic between them. The request queue and response buffer lie along the west edge, the fill buffer beside the notch's west-facing edge, and ``ctl_regs`` in the south-west. Rows beside macros are at least 14 um tall or absent, so every row gets taps.
+
+The power grid has M1 and M2 rails, M5 and M6 straps over the logic and macros, and an M8 and M9 mesh whose M9 straps are the block's supply pins. Signals use M2 to M7. The clock tree starts at the ``clk`` pin on the south edge. The macros' clock pins hang on an early branch, sized at FF, that arrives at least 45 ps ahead of the flops' mean arrival there (about 75 ps at SS), so that the 50 ps hold time of the macro inputs is met by skew and not by delay cells. The paths into the macros are budgeted with that loss at SS.
+
+Spare cells take at least 2% of the standard-cell area, in an even grid of clusters. Each cluster has a scan flop on a chain and a clock leaf, and gates with tied inputs whose mix follows the Rev B gate lists below.
+
+Rev B
+-----
+
+Rev B is a metal-only respin of Rev A's routed database, built only from spare cells, with at most 30 gates for each change. No instance is added, moved or resized, and all layers through M1 stay unchanged.
+
+Cap rule
+~~~~~~~~
+
+At the cap, when the victim set holds a marked line and the victim is unmarked, Rev B demotes the marked line in the lowest-numbered way and inserts the new line marked. The count does not change. When the victim is itself marked, the count after removing its mark is below the cap unless the cap was lowered below the count, and the rule is then not applied. The terms below are kept as nets through synthesis:
+
+====================== =======================================================================
+Net                    Meaning at T
+====================== =======================================================================
+``persist_fwd[7:0]``   Marks of the set after forwarding
+``victim_onehot[7:0]`` The victim way
+``allocate``           A line miss that allocates
+``qualify``            The request qualifies
+``at_cap``             Count after removing the victim's mark is at or above the cap
+``victim_marked``      The victim carries a mark
+``mark_keep[7:0]``     Marks that stay (old mark, not the victim's, not cleared by the walker)
+``mark_new``           The inserted line is marked
+====================== =======================================================================
+
+Rev A computes the next mark of way w as ``mark_keep[w] | (victim_onehot[w] & allocate & mark_new) | promote[w]``. Rev B adds this gate list:
+
+============================== ======= ========================================================================
+Cell                           Count   Function
+============================== ======= ========================================================================
+OR2x2, OR3x1, OR4x1, OR5x1     4       ``below[2..5] = persist_fwd[0] | ... | persist_fwd[w-1]``
+OR2x2, OR3x1, OR4x1            3       ``below[6], below[7]`` and ``any_marked`` from ``below[5]``
+INVx1                          1       ``victim_unmarked``
+AND5x1                         1       ``demote = allocate & qualify & at_cap & victim_unmarked & any_marked``
+INVx1                          1       ``demote_n``
+AND2x2                         1       ``mark_keep[0] & demote_n``
+OA21x2                         7       ``mark_keep[w] & (demote_n | below[w])`` for w = 1 to 7
+OR2x2                          1       ``mark_new | demote``
+Total                          19
+============================== ======= ========================================================================
+
+The seven OA21 outputs and the AND2 output replace ``mark_keep`` at its loads, and the OR2 output replaces ``mark_new``. The count logic is unchanged, because ``demote`` implies that Rev A would have inserted unmarked and the demoted mark takes the place of the new one.
+
+Walk overlap flag
+~~~~~~~~~~~~~~~~~
+
+Rev B sets a sticky, write-one-to-clear status flag when a walk request strobe arrives while the walker is busy. The request is a single-cycle strobe in the core domain, so a walk started by that request does not set it. Rev A reserves status bit 17 as a real core-domain register that reads 0, with its next state ``overlap_q & ~overlap_clear``, where ``overlap_clear`` is the strobe of a status write with bit 17 set. The kept nets are ``walk_request``, ``walk_busy``, ``overlap_clear`` and the register's own output. Rev B adds one cell:
+
+================ ======= ==============================================================
+Cell             Count   Function
+================ ======= ==============================================================
+AO21x1           1       ``overlap_q | (walk_request & walk_busy)``, in place of ``overlap_q`` at the AND gate
+================ ======= ==============================================================
