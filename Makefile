@@ -1,0 +1,135 @@
+DESIGN := l2_slice
+BUILD := build/$(DESIGN)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# sources from design.json, less the macros' simulation models, or from a list given as RTL_LIST
+ifeq ($(RTL_LIST),)
+RTL_LIST := design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/models/")))')
+else
+RTL_FILES := $(foreach file,$(shell sed -e 's/[#].*//' -e '/^\s*$$/d' $(RTL_LIST)),$(if $(filter /%,$(file)),$(file),$(dir $(RTL_LIST))$(file)))
+endif
+SDC_FUNC := flow/$(DESIGN).func.sdc
+SDC_SHIFT := flow/$(DESIGN).shift.sdc
+KEEP_NETS := flow/$(DESIGN).keep_nets
+# modules whose cells the floorplan puts in regions
+KEEP_MODULES := way_channel
+
+# libraries: LVT first (flops, clock gates, clock buffers), SLVT logic, macros last
+MACROS := fakeram7_256x256 fakeram7_2048x39 fakeram7_64x256 fakeregfile_64x64
+LIBS_LVT = $(LIB_DIR)/asap7sc7p5t_AO_LVT_$(1)_nldm_211120.lib.gz \
+           $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz \
+           $(LIB_DIR)/asap7sc7p5t_OA_LVT_$(1)_nldm_211120.lib.gz \
+           $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_$(1)_nldm_211120.lib.gz \
+           $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib
+LIBS_SLVT = $(LIB_DIR)/asap7sc7p5t_AO_SLVT_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_$(1)_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_SLVT_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_$(1)_nldm_211120.lib.gz
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+SLOW_LIBS := $(call LIBS_LVT,SS) $(call LIBS_SLVT,SS) $(MACRO_LIBS)
+LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+        $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+# no scan twin (DFFHQx4, DFFLQ*), latches, the cells that the platform bars for pin access, and the full adder,
+# whose one weak size took 300 ps in the check-bit parity trees at placement
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* FAx1*
+
+include tools/tools.mk
+
+export DESIGN BUILD PLATFORM_DIR THREADS RTL_FILES SDC_FUNC SDC_SHIFT KEEP_NETS KEEP_MODULES DONT_USE_CELLS LEFS
+export SYNTH_LIBS := $(SLOW_LIBS)
+export SLOW_LIBS
+export SYNTH_DIR := $(BUILD)/synth
+
+stamp = scripts/content_hash
+flow_common := flow/settings.tcl flow/load.tcl $(SDC_FUNC)
+
+.PHONY: all synth floorplan pdn global_place place picture cells slvt ci_checks check_floorplan check_place equivalence early \
+  ci-flow model bench clean FORCE
+all: place
+
+# synthesis
+$(BUILD)/synth.hash: FORCE
+	@$(stamp) $@ -s "$(SYNTH_LIBS) $(DONT_USE_CELLS) $(KEEP_MODULES)" $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(wildcard $(KEEP_NETS))
+
+$(SYNTH_DIR)/$(DESIGN).v: $(BUILD)/synth.hash
+	@mkdir -p $(SYNTH_DIR)
+	$(synthesis) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-040|FLOW-04[12]" $(SYNTH_DIR)/synth.log || true
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+# layout stages, each from the database of the one before
+$(BUILD)/floorplan.hash: $(SYNTH_DIR)/$(DESIGN).v FORCE
+	@$(stamp) $@ $< $(flow_common) flow/floorplan.tcl flow/scan_swap.tcl
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
+	$(layout) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; exit 1)
+
+$(BUILD)/pdn.hash: $(BUILD)/floorplan.odb FORCE
+	@$(stamp) $@ $< $(flow_common) flow/pdn.tcl
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.hash
+	$(layout) flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || (tail -20 $(BUILD)/pdn.log; exit 1)
+
+$(BUILD)/global_place.hash: $(BUILD)/pdn.odb FORCE
+	@$(stamp) $@ $< $(flow_common) flow/global_place.tcl flow/scan_stitch.tcl flow/report.tcl
+
+$(BUILD)/global_place.odb: $(BUILD)/global_place.hash
+	$(layout) flow/global_place.tcl > $(BUILD)/global_place.log 2>&1 || (tail -20 $(BUILD)/global_place.log; exit 1)
+
+$(BUILD)/place.hash: $(BUILD)/global_place.odb FORCE
+	@$(stamp) $@ $< $(flow_common) flow/detail_place.tcl flow/report.tcl
+
+$(BUILD)/place.odb: $(BUILD)/place.hash
+	$(layout) flow/detail_place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
+
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+global_place: $(BUILD)/global_place.odb
+place: $(BUILD)/place.odb picture cells slvt check_place
+
+# pictures come from the open tool, which reads the DEF
+$(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=place openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+picture: $(BUILD)/place.png
+
+cells: $(SYNTH_DIR)/$(DESIGN).v
+	python3 scripts/cells_by_module.py $(SYNTH_DIR)/$(DESIGN).v | tee $(BUILD)/cells_by_module.txt
+
+slvt: $(BUILD)/place.odb
+	python3 scripts/slvt_share.py $(BUILD)/place.def
+
+# the CI gate: constraints, macros and supplies in both modes, then the netlist against the RTL
+ci_checks: $(BUILD)/global_place.odb
+	@for mode in func shift; do \
+	  CHECK_MODE=$$mode $(layout) flow/ci_checks.tcl > $(BUILD)/ci_checks.$$mode.log 2>&1; status=$$?; \
+	  grep -h "^FAULT\|^ci checks" $(BUILD)/ci_checks.$$mode.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+equivalence: $(BUILD)/global_place.odb
+	$(call equivalence,$(BUILD)/global_place.v)
+
+early: $(BUILD)/global_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/global_place.def
+
+ci-flow: ci_checks equivalence check_floorplan
+
+check_floorplan: $(BUILD)/global_place.odb
+	python3 scripts/check_floorplan.py --global $(BUILD)/global_place.def
+
+check_place: $(BUILD)/place.odb
+	python3 scripts/check_floorplan.py $(BUILD)/place.def
+
+model:
+	$(MAKE) -C model
+
+bench:
+	scripts/run_bench
+
+clean:
+	rm -rf $(BUILD)
