@@ -7,16 +7,16 @@ Clocks, resets and test
 -----------------------
 
 ============== ====== =========================================================================
-Port           Dir    Function
+Port                  Dir   Function
 ============== ====== =========================================================================
-clk            in     Core clock, 1.06 GHz
-ctl_clk        in     Control clock, ``clk`` divided by two outside, rising edges aligned
-rst_n          in     Core domain reset, active low, asynchronous assertion
-ctl_rst_n      in     Control domain reset, active low, asynchronous assertion
-scan_mode      in     Test mode: bypasses the reset synchronizers and enables ``scan_out``
-scan_en        in     Scan shift enable, also the test enable of every clock gate
-scan_in[7:0]   in     Scan chain inputs
-scan_out[7:0]  out    Scan chain outputs, low when ``scan_mode`` is low
+clk                   in    Core clock, 1.06 GHz
+ctl_clk               in    Control clock, ``clk`` divided by two outside, rising edges aligned
+rst_n                 in    Core domain reset, active low, asynchronous assertion
+ctl_rst_n             in    Control domain reset, active low, asynchronous assertion
+scan_mode             in    Test mode: bypasses the reset synchronizers and enables ``scan_out``
+scan_en               in    Scan shift enable, also the test enable of every clock gate
+scan_in[7:0]          in    Scan chain inputs
+scan_out[7:0]         out   Scan chain outputs, low when ``scan_mode`` is low
 ============== ====== =========================================================================
 
 Each reset must be held low for at least four ``ctl_clk`` cycles. What each reset does alone is given in the specification (``doc/specification.rst``, Clocks and resets). While a domain's reset is asserted, and for two edges of its clock after release, every valid and ready output of that domain is low. ``xbar_req_ready`` and ``mc_fill_ready`` then stay low for the 64-cycle clearing walk.
@@ -24,68 +24,68 @@ Each reset must be held low for at least four ``ctl_clk`` cycles. What each rese
 Crossbar request
 ----------------
 
-=================== ===== ===================================================
-Port                Dir   Function
-=================== ===== ===================================================
-xbar_req_valid      in    Request valid
-xbar_req_ready      out   Request accepted at this edge when valid is high
-xbar_req_write      in    1 for a write, 0 for a read
-xbar_req_addr[39:0] in    Byte address; bits 4:0 are ignored
-xbar_req_data[255:0] in   Write data, byte b in bits 8b+7:8b
-xbar_req_mask[31:0] in    Byte mask of a write; all ones is a full-sector write
-xbar_req_id[7:0]    in    Request identifier, returned with the response
-=================== ===== ===================================================
+===================== ===== ===================================================
+Port                  Dir   Function
+===================== ===== ===================================================
+xbar_req_valid        in    Request valid
+xbar_req_ready        out   Request accepted at this edge when valid is high
+xbar_req_write        in    1 for a write, 0 for a read
+xbar_req_addr[39:0]   in    Byte address; bits 4:0 are ignored
+xbar_req_data[255:0]  in    Write data, byte b in bits 8b+7:8b
+xbar_req_mask[31:0]   in    Byte mask of a write; all ones is a full-sector write
+xbar_req_id[7:0]      in    Request identifier, returned with the response
+===================== ===== ===================================================
 
 Crossbar response
 -----------------
 
-=================== ===== =====================================================================
-Port                Dir   Function
-=================== ===== =====================================================================
-xbar_rsp_valid      out   Response valid
-xbar_rsp_ready      in    Response taken
-xbar_rsp_data[255:0] out  Read data; zero in the response to a write
-xbar_rsp_id[7:0]    out   Identifier of the request answered
-xbar_rsp_err[1:0]   out   Bit 0: a single-bit error was corrected. Bit 1: uncorrectable data
-=================== ===== =====================================================================
+===================== ===== =====================================================================
+Port                  Dir   Function
+===================== ===== =====================================================================
+xbar_rsp_valid        out   Response valid
+xbar_rsp_ready        in    Response taken
+xbar_rsp_data[255:0]  out   Read data; zero in the response to a write
+xbar_rsp_id[7:0]      out   Identifier of the request answered
+xbar_rsp_err[1:0]     out   Bit 0: a single-bit error was corrected. Bit 1: uncorrectable data
+===================== ===== =====================================================================
 
 Every accepted request gets exactly one response. Responses of hits leave in acceptance order, and the response of a miss leaves when its fill has passed the pipeline, so responses to different sectors may overtake each other. The crossbar must not reuse an identifier while it is outstanding if it needs to tell responses apart. An uncontended read hit is answered at the sixth edge after its acceptance. With ``xbar_rsp_ready`` high and every request a hit, one request is accepted on every cycle.
 
 Miss and evict
 --------------
 
-=================== ===== ============================================================================
-Port                Dir   Function
-=================== ===== ============================================================================
-mc_miss_valid       out   Entry valid
-mc_miss_ready       in    Entry taken
-mc_miss_kind[1:0]   out   0 read miss, 1 write miss, 2 evict
-mc_miss_addr[39:5]  out   Sector address (tag, set, sector)
-mc_miss_way[2:0]    out   Way allocated (misses) or way evicted (evicts)
-mc_miss_id[7:0]     out   Identifier of the missing request; 0 for an evict
-mc_miss_data[255:0] out   Write data (write miss) or the evicted sector (evict); zero for a read miss
-mc_miss_mask[31:0]  out   Byte mask (write miss); all ones for an evict; zero for a read miss
-mc_miss_err         out   The evicted sector holds an uncorrectable word
-=================== ===== ============================================================================
+===================== ===== ============================================================================
+Port                  Dir   Function
+===================== ===== ============================================================================
+mc_miss_valid         out   Entry valid
+mc_miss_ready         in    Entry taken
+mc_miss_kind[1:0]     out   0 read miss, 1 write miss, 2 evict
+mc_miss_addr[39:5]    out   Sector address (tag, set, sector)
+mc_miss_way[2:0]      out   Way allocated (misses) or way evicted (evicts)
+mc_miss_id[7:0]       out   Identifier of the missing request; 0 for an evict
+mc_miss_data[255:0]   out   Write data (write miss) or the evicted sector (evict); zero for a read miss
+mc_miss_mask[31:0]    out   Byte mask (write miss); all ones for an evict; zero for a read miss
+mc_miss_err           out   The evicted sector holds an uncorrectable word
+===================== ===== ============================================================================
 
 Entries leave in the order the pipeline wrote them. The evict entries of a line precede the miss that replaced it and any later miss for that line. For each miss the miss controller must return exactly one fill with the same set, way, sector and identifier. For a write miss it merges the data under the mask into the sector and returns the result with ``dirty`` set. For an evict it writes the sector to memory and returns nothing. It must take miss entries without waiting for a fill to be accepted.
 
 Fill
 ----
 
-=================== ===== ==========================================================================
-Port                Dir   Function
-=================== ===== ==========================================================================
-mc_fill_valid       in    Fill valid
-mc_fill_ready       out   Fill accepted
-mc_fill_set[5:0]    in    Set of the miss
-mc_fill_way[2:0]    in    Way of the miss
-mc_fill_sector[1:0] in    Sector of the miss
-mc_fill_id[7:0]     in    Identifier of the miss
-mc_fill_data[255:0] in    Sector data
-mc_fill_dirty       in    The fill answers a write miss: stored dirty, response without data
-mc_fill_err         in    The data is uncorrectable: stored with the poison code, response ``err[1]``
-=================== ===== ==========================================================================
+===================== ===== ==========================================================================
+Port                  Dir   Function
+===================== ===== ==========================================================================
+mc_fill_valid         in    Fill valid
+mc_fill_ready         out   Fill accepted
+mc_fill_set[5:0]      in    Set of the miss
+mc_fill_way[2:0]      in    Way of the miss
+mc_fill_sector[1:0]   in    Sector of the miss
+mc_fill_id[7:0]       in    Identifier of the miss
+mc_fill_data[255:0]   in    Sector data
+mc_fill_dirty         in    The fill answers a write miss: stored dirty, response without data
+mc_fill_err           in    The data is uncorrectable: stored with the poison code, response ``err[1]``
+===================== ===== ==========================================================================
 
 Fills may return in any order. A fill is accepted only when a response entry is free for it, so it waits for ``xbar_rsp_ready`` but never for the miss port.
 
@@ -94,27 +94,27 @@ Control
 
 The AXI4-Lite port runs on ``ctl_clk`` with a 12-bit byte address and 32-bit data, without protection signals. Address and write data are accepted together, when ``axil_awvalid`` and ``axil_wvalid`` are both high, and one transfer of each kind is open at a time. Every response is OKAY.
 
-================== ===== ================================
-Port               Dir   Function
-================== ===== ================================
-axil_awvalid       in    Write address valid
-axil_awready       out   Write address accepted
-axil_awaddr[11:0]  in    Write byte address
-axil_wvalid        in    Write data valid
-axil_wready        out   Write data accepted
-axil_wdata[31:0]   in    Write data
-axil_wstrb[3:0]    in    Byte strobes
-axil_bvalid        out   Write response valid
-axil_bready        in    Write response taken
-axil_bresp[1:0]    out   Always 0 (OKAY)
-axil_arvalid       in    Read address valid
-axil_arready       out   Read address accepted
-axil_araddr[11:0]  in    Read byte address
-axil_rvalid        out   Read data valid
-axil_rready        in    Read data taken
-axil_rdata[31:0]   out   Read data
-axil_rresp[1:0]    out   Always 0 (OKAY)
-================== ===== ================================
+===================== ===== ================================
+Port                  Dir   Function
+===================== ===== ================================
+axil_awvalid          in    Write address valid
+axil_awready          out   Write address accepted
+axil_awaddr[11:0]     in    Write byte address
+axil_wvalid           in    Write data valid
+axil_wready           out   Write data accepted
+axil_wdata[31:0]      in    Write data
+axil_wstrb[3:0]       in    Byte strobes
+axil_bvalid           out   Write response valid
+axil_bready           in    Write response taken
+axil_bresp[1:0]       out   Always 0 (OKAY)
+axil_arvalid          in    Read address valid
+axil_arready          out   Read address accepted
+axil_araddr[11:0]     in    Read byte address
+axil_rvalid           out   Read data valid
+axil_rready           in    Read data taken
+axil_rdata[31:0]      out   Read data
+axil_rresp[1:0]       out   Always 0 (OKAY)
+===================== ===== ================================
 
 The slave accepts nothing while either domain is in reset or the clearing walk runs. A write takes effect in the control domain at the edge where it is accepted and in the core domain at most four ``clk`` cycles later. Bytes whose strobe is low are not written. Addresses bits 1:0 are ignored. An address not in the table reads 0 and ignores writes.
 

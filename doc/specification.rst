@@ -33,7 +33,7 @@ Unit (module)       Function                                                    
 ``fill_buffer``     Two-entry skid buffer on the fill input                                               1,500
 =================== ===================================================================================== ================
 
-The planned total is 43,000 cells against the 48,000 of the requirements. The first synthesis replaces these estimates, and ``QUEUE_DEPTH`` is then set within its range to come nearest 48,000 cells (see the run records).
+The planned total was 43,000 cells against the 48,000 of the requirements. The first synthesis gave 34,400 cells with four queue entries and 36,600 with eight, so ``QUEUE_DEPTH`` is 8, the nearest to 48,000 within its range, and the planned size is corrected to 37,000 cells. The run records give the count by unit.
 
 SRAMs, clock gates and reset synchronizers stand behind wrappers: ``data_ram``, ``check_ram``, ``tag_ram``, ``state_ram``, ``clock_gate`` and ``reset_sync``.
 
@@ -47,7 +47,7 @@ Stage  Edge         Work
 ====== ============ =====================================================================================================
 A      0            Request written into ``req_queue``
 I      1            Arbitration, tag macro and both state register files addressed, classification of the line address
-T      2            Tag compare, sector state, hit or miss, victim choice, age and persisting update, state files written
+T      2            Tag compare, sector state, hit or miss, victim choice, use order and mark update, state files written
 D      3            One data macro and the check-bit macro capture address, enable and write data
 E      4            Macro output through the way mux, with the check bits
 C      5            SEC-DED decode and correction, byte merge, response and miss FIFO entries written
@@ -86,7 +86,7 @@ A request that goes to replay keeps its response entry and its replay entry. A r
 Set-state loop
 ~~~~~~~~~~~~~~
 
-At T the operation combines the tag word, the sector states, the ages and the persisting bits of its set, decides hit or miss and the victim, and writes the new sector state and policy state into the register files at edge 2. The register files have separate read and write ports, but a read and a write of the same set at the same edge return the old word, so the new state is also held in a forward register. An operation at T whose set equals that of the operation at T one cycle earlier takes the forwarded state in place of its read. Only the immediately preceding operation can be unseen by a read, so one forward register is enough.
+At T the operation combines the tag word, the sector states, the use order and the marks of its set, decides hit or miss and the victim, and writes the new sector state and policy state into the register files at edge 2. The register files have separate read and write ports, but a read and a write of the same set at the same edge return the old word, so the new state is also held in a forward register. An operation at T whose set equals that of the operation at T one cycle earlier takes the forwarded state in place of its read. Only the immediately preceding operation can be unseen by a read, so one forward register is enough.
 
 This loop (state read or forward, tag hit vector, victim and update, forward register and register file write data) is the one single-cycle loop of the design. It must keep at least 120 ps of setup slack at SS in Rev A, because the Rev B cap rule is added inside it.
 
@@ -122,17 +122,17 @@ Cause at T                                                       Wakes when
 Sector pending                                                   A fill of that set, way and sector passes T
 Earlier request to the same sector waiting in replay             The earlier entry leaves the buffer
 Every way of the set has a pending sector                        A fill of that set passes T
-Old line of a dirty victim whose evict reads are not all issued  The last evict read of that victim is issued
+Old or new line of a way whose evict reads are not all issued    The last evict read of that victim is issued
 ================================================================ ===============================================
 
-The last case arises for the one operation that reaches T right behind a dirty-victim miss and targets the victim's old line. If it went on, its own miss would be written into the miss FIFO ahead of the old line's evict entries. It wakes without a fill, because no miss for the old line is outstanding.
+The last case arises for an operation that reaches T right behind a dirty-victim miss and targets the victim's old line, or sends a sector miss for the new line of that way. If it went on, its own miss would be written into the miss FIFO ahead of the old line's evict entries. It wakes without a fill, because no miss for the old line is outstanding.
 
-Only the head of the buffer is reissued, and only when its condition holds. At most one replayed operation is in flight, and its entry stays in the buffer until its T, so that a new request to the same sector behind it still finds it there and goes to replay as well. A reissued operation that meets a new cause at T stays at the head with the new condition.
+Only the head of the buffer is reissued, and only when its condition holds. A head that is ready takes the issue slot ahead of walker slots and new requests, even while a partial-write hold or a lack of credit keeps it waiting. At most one replayed operation is in flight, and its entry stays in the buffer until its T, so that a new request to the same sector behind it still finds it there and goes to replay as well. A reissued operation that meets a new cause at T stays at the head with the new condition.
 
 Fills
 ~~~~~
 
-A fill is issued from the fill buffer with a response entry reserved. At T it sets the sector clean, or dirty when ``dirty`` is set, and clears pending. Fills do not change ages. At D it writes the sector and its check bits, with the poison check code in every word when ``err`` is set. At C it makes the response: the fill data for a read miss, no data for a write miss (``dirty`` set), and ``err[1]`` when the fill's ``err`` is set. Replay entries waiting for the sector wake once the fill has passed T.
+A fill is issued from the fill buffer with a response entry reserved. At T it sets the sector clean, or dirty when ``dirty`` is set, and clears pending. Fills do not change the use order. At D it writes the sector and its check bits, with the poison check code in every word when ``err`` is set. At C it makes the response: the fill data for a read miss, no data for a write miss (``dirty`` set), and ``err[1]`` when the fill's ``err`` is set. Replay entries waiting for the sector wake once the fill has passed T.
 
 Buffer depths
 ~~~~~~~~~~~~~
@@ -142,17 +142,17 @@ The response FIFO must sustain one response per cycle. An entry reserved at issu
 Memories
 --------
 
-=================== ===================== ============ ================================================================== =======================
-Instance            Macro                 Words x bits Content                                                            Address
-=================== ===================== ============ ================================================================== =======================
-``data_ram`` x8     fakeram7_256x256      256 x 256    One way's sectors                                                  {set, sector}
-``check_ram``       fakeram7_2048x39      2048 x 39    Check bits of one sector, four 8-bit codes, bits 38:32 written 0    {way, set, sector}
-``tag_ram``         fakeram7_64x256       64 x 256     Eight 32-bit entries, tag in bits 26:0, bits 31:27 written 0      set
-``sector_state``    fakeregfile_64x64     64 x 64      Eight ways x four sectors x 2-bit state                            set
-``policy_state``    fakeregfile_64x64     64 x 64      Eight ways x (3-bit age, persisting bit), bits 63:32 written 0     set
-=================== ===================== ============ ================================================================== =======================
+================ ================= ============ ================================================================ ==================
+Instance         Macro             Words x bits Content                                                          Address
+================ ================= ============ ================================================================ ==================
+``data_ram`` x8  fakeram7_256x256  256 x 256    One way's sectors                                                {set, sector}
+``check_ram``    fakeram7_2048x39  2048 x 39    Check bits of one sector, four 8-bit codes, bits 38:32 written 0 {way, set, sector}
+``tag_ram``      fakeram7_64x256   64 x 256     Eight 32-bit entries, tag in bits 26:0, bits 31:27 written 0     set
+``sector_state`` fakeregfile_64x64 64 x 64      Eight ways x four sectors x 2-bit state                          set
+``policy_state`` fakeregfile_64x64 64 x 64      Eight marks and the 28-bit use order, bits 63:36 written 0       set
+================ ================= ============ ================================================================ ==================
 
-Way w's tag entry is bits 32w+31:32w. In the sector state word, way w and sector s is bits 8w+2s+1:8w+2s, coded 0 invalid, 1 pending, 2 clean and 3 dirty. In the policy word, way w has its age in bits 4w+2:4w and its persisting bit in bit 4w+3. Word j (0 to 3) of a sector is data bits 64j+63:64j, and its check code is check bits 8j+7:8j.
+Way w's tag entry is bits 32w+31:32w. In the sector state word, way w and sector s is bits 8w+2s+1:8w+2s, coded 0 invalid, 1 pending, 2 clean and 3 dirty. In the policy word, bit w is way w's persisting mark, and bits 35:8 hold the use order: for ways w < v, bit 8 + w(15 - w)/2 + v - w - 1 is 1 when way w was last used before way v. Word j (0 to 3) of a sector is data bits 64j+63:64j, and its check code is check bits 8j+7:8j.
 
 The data macros have no write mask, so a partial write is a read-modify-write. Every macro enable is held off while ``scan_en`` is high, so shifting never writes a memory. The kit ships no model for fakeram7_64x256, and its register file model has other ports than its view, so the project has its own models of both. The kit's fakeram models OR a write into the old word, and the project's models write the word.
 
@@ -175,22 +175,22 @@ Each way has a persisting mark. The count is the number of marks in the slice (0
 
 * A line miss by a qualifying request first removes the victim's mark, if it has one. The new line is marked when the count, after that removal, is below the cap (at-cap otherwise). Rev A inserts the line unmarked at the cap.
 * A hit or sector miss by a qualifying request on an unmarked line marks it when the count is below the cap.
-* A non-qualifying access never changes a mark.
+* A non-qualifying access changes no mark, except that a line miss over a marked victim removes the victim's mark.
 * The demotion walker clears marks, and the count falls by the number cleared.
 
 Victim choice
 ~~~~~~~~~~~~~
 
-Ways with a pending sector are never victims. Among the others the victim is the oldest unmarked way. Only when every remaining way is marked is the oldest marked way taken, and its mark is removed. When no way remains, the request goes to replay.
+Ways with a pending sector are never victims. Among the others the victim is the oldest unmarked way, the one used least recently. Only when every remaining way is marked is the oldest marked way taken, and its mark is removed. When no way remains, the request goes to replay.
 
-Ages are a permutation of 0 to 7 in each set, 7 being the oldest. A hit or an allocation of way w makes w age 0 and adds one to every way that was younger than w. After a core reset way w has age 7 - w.
+The ways of a set are kept in their order of use as a matrix of 28 pair bits, which gives the victim and the new order in fewer logic levels than 3-bit ages would. A hit, a sector miss or an allocation of way w makes w the most recently used. Fills and walker slots leave the order unchanged. After a core reset way 0 is the oldest and way 7 the newest.
 
 Demotion and clearing walks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A demotion walk is requested by writing 1 to the command register, or by writing the cap with a value below the count at the time the write reaches the core. The walker takes one issue slot in two, reads the policy word of one set at I, clears every mark of that set at T and lowers the count by the number cleared. It walks sets 0 to 63 and then stops. A walk request while a walk runs restarts the walker at set 0, so every mark that was present at the last request is cleared when the walk ends. Rev A has no other effect of such a request (see Rev B).
 
-After a core reset the clearing walk writes every set of both register files, one set a cycle: every sector invalid, ages 7 - w and no marks. The count is zero. ``xbar_req_ready`` and ``mc_fill_ready`` stay low until it ends, 64 cycles after the synchronized reset is released.
+After a core reset the clearing walk writes every set of both register files, one set a cycle: every sector invalid, way 0 the oldest and way 7 the newest, and no marks. The count is zero. ``xbar_req_ready`` and ``mc_fill_ready`` stay low until it ends, 64 cycles after the synchronized reset is released.
 
 Error correction
 ----------------

@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and who worked concrete cases through it. A second reading of the plan and the requirements added cases 16 to 20. Every case below held for the plan as it then stood, and the specification now carries each fix. The bench runs are those of ``tb/README.rst``, and the protocol models are those of ``model/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A partial write reads a pending sector as its fill is accepted, sends a secondary miss, and is lost or overwrites a later write.
+     - Serious
+     - No secondary misses. Requests to a pending sector, or behind a replayed request to it, wait in the replay buffer and are reissued in order after the fill.
+     - Bench run ``review`` (pending-sector partial write against its fill), both protocol models.
+   * - 2
+     - Two misses to one set issue back to back, and the second's tag write restores the old tag in the first one's way.
+     - Serious
+     - A tag write carries the set's tag word after forwarding, with the allocation in flight merged in.
+     - Bench runs ``same_set`` and ``review`` (back-to-back misses), pipeline model (tag word).
+   * - 3
+     - A partial write to a dirty victim's old line, issued right behind the miss, overtakes the old line's evict entries.
+     - Serious
+     - The miss FIFO is written only at C in pipeline order, the miss rides on the last evict entry, and the operation right behind is replayed.
+     - Bench run ``review`` with the miss controller model checking evict-before-miss order, pipeline model.
+   * - 4
+     - One miss FIFO entry per request cannot hold a victim with four dirty sectors.
+     - Serious
+     - Evict reads are operations of top priority that each reserve their own entry.
+     - Bench run ``misses`` (four dirty sectors, ``mc_miss_ready`` held low).
+   * - 5
+     - The reset walk left ages and marks uninitialized, so from an all-ones start no miss allocates.
+     - Serious
+     - The clearing walk writes both register files: sectors invalid, ages in a fixed order, no marks. The count is zero.
+     - Bench run ``resets``, gate-level runs of the sign-off from all ones.
+   * - 6
+     - A fill from before a core reset arrives after it and pushes a response without a credit.
+     - Serious
+     - ``rst_n`` resets the miss controller and crossbar port too (integration requirement), and ``mc_fill_ready`` is low in reset and during the clearing walk.
+     - Bench run ``resets`` (core reset with a miss outstanding).
+   * - 7
+     - A partial write over a double-bit error in a word it does not fully cover hides the error.
+     - Serious
+     - That word is written with the poison check code and the response carries ``err[1]``.
+     - Bench run ``ecc`` (double error, partial write, read).
+   * - 8
+     - The Rev B cap rule did not fit 30 gates from the planned spares.
+     - Serious
+     - The gate lists are written in ASAP7 cells with the Rev A RTL (19 and 1 gates), the spare mix follows them, and their nets are kept through synthesis.
+     - Specification, Rev B. The respin's count of spare gates used.
+   * - 9
+     - The cell setting allowed three times the planned size.
+     - Serious
+     - The setting is 64,000, so synthesis may hold 96,000, twice the planned 48,000.
+     - Sign-off size check at every synthesis.
+   * - 10
+     - A ready output stayed high for one edge into reset, so a request was accepted and then cleared.
+     - Moderate
+     - Every ready and valid output is ANDed with its domain's asynchronously asserted synchronized reset, and that path is bounded in the constraints.
+     - Bench run ``resets`` (assertion at every phase of a transfer).
+   * - 11
+     - A core reset alone lost an accepted AXI4-Lite write, and a control reset alone started a walk by resetting the cap to zero.
+     - Moderate
+     - The slave accepts nothing while either domain is in reset or the clearing walk runs, the cap resets to 512, and walks start only on register writes.
+     - Bench run ``resets`` (each reset alone, with AXI4-Lite traffic).
+   * - 12
+     - Two macro rows under the first band left an 8 um strip of rows with no taps.
+     - Moderate
+     - The outline is 300 x 278 um with a 185 x 90 um notch, the array is flush with the south and east edges, and a 20 um strip holds the miss buffer.
+     - Floorplan check script, sign-off tap rule.
+   * - 13
+     - A macro clock offset of 60 ps at SS is about 35 ps at FF, short of the 50 ps macro hold.
+     - Moderate
+     - The macros' early branch is sized at FF (at least 45 ps), and the paths into the macros carry the loss at SS.
+     - Hold at FF at the macro pins in every sign-off run, clock tree record.
+   * - 14
+     - A queue depth chosen by cell count could be read as logic added to reach a size.
+     - Moderate
+     - None needed. The requirements name the depth as the sizing parameter, and the entries hold requests while issue is taken by other operations.
+     - Bench run ``misses`` (queue filled to its depth), first synthesis run record.
+   * - 15
+     - A Rev B flag set from the two-cycle control pulse would set on every walk.
+     - Moderate
+     - A walk request is a single-cycle strobe in the core domain.
+     - Rev B bench runs (one walk alone, a request during a walk).
+   * - 16
+     - A request replayed behind a dirty-victim miss waits for a fill that never comes, and blocks the replay buffer for good.
+     - Serious
+     - That entry wakes when the last evict read of the old line has been issued, and then misses normally.
+     - Bench run ``review`` (the exact back-to-back pair), pipeline model.
+   * - 17
+     - A miss sent without allocation leaves no pending mark, so a later read of the sector sends a second miss and can cache stale data.
+     - Serious
+     - Every miss allocates. When every way of the set has a pending sector, the request waits in replay for a fill of that set.
+     - Bench run ``review`` (every way pending), message model.
+   * - 18
+     - An uncorrectable error is lost when a poisoned sector is evicted and fetched again, because the fill had no error signal.
+     - Serious
+     - The fill carries ``mc_fill_err``. Such a fill is stored with the poison code and answered with ``err[1]``.
+     - Bench run ``ecc`` (poisoned sector evicted and fetched again).
+   * - 19
+     - With every way of a set marked, Rev B could demote one way and evict another, and the count would drift from the marks.
+     - Serious
+     - A marked way is a victim only when no unmarked way is eligible. At-cap is evaluated after removing the victim's mark, and Rev B demotes only when the victim is unmarked.
+     - Bench run ``persist`` (count against the reference model with a set fully marked), pipeline model (count equals marks).
+   * - 20
+     - A demotion request during a running walk had no defined outcome, and dropping it leaves the count above the cap.
+     - Moderate
+     - In both revisions the request restarts the walker at set 0. Rev B also sets the overlap flag.
+     - Bench run ``persist`` (cap write below the count during a walk).
