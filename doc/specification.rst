@@ -312,43 +312,42 @@ Rev B is a metal-only respin of Rev A's routed database, built only from spare c
 Cap rule
 ~~~~~~~~
 
-At the cap, when the victim set holds a marked line and the victim is unmarked, Rev B demotes the marked line in the lowest-numbered way and inserts the new line marked. The count does not change. When the victim is itself marked, the count after removing its mark is below the cap unless the cap was lowered below the count, and the rule is then not applied. The terms below are kept as nets through synthesis:
+At the cap, when the victim set holds a marked line and the victim is unmarked, Rev B demotes the marked line in the lowest-numbered way and inserts the new line marked. The count does not change. When the victim is itself marked, the count after removing its mark is below the cap unless the cap was lowered below the count, and the rule is then not applied. The patch connects to nets that the RTL marks keep, so that they survive synthesis under their names:
 
-====================== =======================================================================
-Net                    Meaning at T
-====================== =======================================================================
-``persist_fwd[7:0]``   Marks of the set after forwarding
-``victim_onehot[7:0]`` The victim way
-``allocate``           A line miss that allocates
-``qualify``            The request qualifies
-``at_cap``             Count after removing the victim's mark is at or above the cap
-``victim_marked``      The victim carries a mark
-``mark_keep[7:0]``     Marks that stay (old mark, not the victim's, not cleared by the walker)
-``mark_new``           The inserted line is marked
-====================== =======================================================================
+========================== =======================================================================
+Net                        Meaning at T
+========================== =======================================================================
+``policy[7:0]``            Marks of the set after forwarding
+``policy_next[7:0]``       Next marks, as Rev A computes them
+``victim_onehot[7:0]``     The victim way
+``allocate``               A line miss that allocates
+``access_qualify``         The request qualifies
+``victim_marked``          The victim carries a mark
+========================== =======================================================================
 
-Rev A computes the next mark of way w as ``mark_keep[w] | (victim_onehot[w] & allocate & mark_new) | promote[w]``. Rev B adds this gate list:
+On an allocation with an unmarked victim, Rev A's next mark of the victim way is the insertion mark, so ``victim_onehot & policy_next`` tells whether Rev A inserts marked. Rev B demotes when a qualifying allocation with an unmarked victim inserts unmarked while some way is marked, and then takes the lowest marked way's mark and gives one to the victim way. It adds this gate list:
 
-============================== ======= ========================================================================
+============================== ======= =====================================================================================
 Cell                           Count   Function
-============================== ======= ========================================================================
-OR2x2, OR3x1, OR4x1, OR5x1     4       ``below[2..5] = persist_fwd[0] | ... | persist_fwd[w-1]``
-OR2x2, OR3x1, OR4x1            3       ``below[6], below[7]`` and ``any_marked`` from ``below[5]``
-INVx1                          1       ``victim_unmarked``
-AND5x1                         1       ``demote = allocate & qualify & at_cap & victim_unmarked & any_marked``
+============================== ======= =====================================================================================
+OR2x2, OR3x1, OR4x1, OR5x1     4       ``below[2..5]``, the OR of ``policy[0]`` to ``policy[w-1]``
+OR2x2, OR3x1, OR4x1            3       ``below[6]``, ``below[7]`` and ``any_marked`` from ``below[5]``
+AO22x1, AO222x2 x2             3       ``victim_onehot[w] & policy_next[w]`` ORed in three groups
+NOR3x1                         1       ``inserted_unmarked``, none of the three groups
+INVx1                          1       ``victim_unmarked`` from ``victim_marked``
+AND5x1                         1       ``demote = allocate & access_qualify & victim_unmarked & inserted_unmarked & any_marked``
 INVx1                          1       ``demote_n``
-AND2x2                         1       ``mark_keep[0] & demote_n``
-OA21x2                         7       ``mark_keep[w] & (demote_n | below[w])`` for w = 1 to 7
-OR2x2                          1       ``mark_new | demote``
-Total                          19
-============================== ======= ========================================================================
+AO22x1                         1       way 0: ``policy_next[0] & demote_n | demote & victim_onehot[0]``
+AO222x2                        7       way w: ``policy_next[w] & demote_n | policy_next[w] & below[w] | demote & victim_onehot[w]``
+Total                          22
+============================== ======= =====================================================================================
 
-The seven OA21 outputs and the AND2 output replace ``mark_keep`` at its loads, and the OR2 output replaces ``mark_new``. The count logic is unchanged, because ``demote`` implies that Rev A would have inserted unmarked and the demoted mark takes the place of the new one.
+The eight way outputs replace ``policy_next[7:0]`` at every load (the forward register and the register file write data). The count logic is unchanged, because a demotion happens only where Rev A inserts unmarked, and the demoted mark takes the place of the new one.
 
 Walk overlap flag
 ~~~~~~~~~~~~~~~~~
 
-Rev B sets a sticky, write-one-to-clear status flag when a walk request strobe arrives while the walker is busy. The request is a single-cycle strobe in the core domain, so a walk started by that request does not set it. Rev A reserves status bit 17 as a real core-domain register that reads 0, with its next state ``overlap_q & ~overlap_clear``, where ``overlap_clear`` is the strobe of a status write with bit 17 set. The kept nets are ``walk_request``, ``walk_busy``, ``overlap_clear`` and the register's own output. Rev B adds one cell:
+Rev B sets a sticky, write-one-to-clear status flag when a walk request strobe arrives while the walker is busy. The request is a single-cycle strobe in the core domain, so a walk started by that request does not set it. Rev A reserves status bit 17 as a real core-domain register that reads 0, with its next state ``overlap_q & ~overlap_clear``, where ``overlap_clear`` is the strobe of a status write with bit 17 set. The RTL marks ``walk_request``, ``walk_busy`` and ``overlap_clear`` keep, and synthesis keeps the register. Rev B adds one cell:
 
 ================ ======= ==============================================================
 Cell             Count   Function

@@ -44,8 +44,9 @@ module victim_select (
   logic [7:0][7:0] older;
   logic [7:0][7:0] beats;
   logic [7:0]      eligible;
-  logic            victim_marked;
-  logic            at_cap;
+  // nets marked keep are where the Rev B patch connects
+  (* keep *) logic            victim_marked;
+  (* keep *) logic            at_cap;
   logic            mark_new;
   logic [7:0]      mark_keep;
   logic [7:0]      promote;
@@ -60,7 +61,7 @@ module victim_select (
   logic            count_down;
   logic [3:0]      marks_cleared;
   logic [9:0]      count_next;
-  logic            walk_request;
+  (* keep *) logic            walk_request;
   logic            walk_skip;
   logic            walk_last;
   logic            walk_end;
