@@ -67,7 +67,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 8,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -81,7 +81,7 @@ Write-back     0                0                    0             released at D
 Walker slot    0                0                    0             0
 ============== ================ ==================== ============= ==================
 
-A request that goes to replay keeps its response entry and its replay entry. A request that hits returns its miss FIFO entries at T, and a request that misses returns its response entry at T, since its response is made when its fill passes the pipeline.
+A request that goes to replay keeps its response entry and its replay entry. While the replay buffer has no free entry, new requests wait at issue, so hits slow down while three or four requests wait in replay. A request that hits returns its miss FIFO entries at T, and a request that misses returns its response entry at T, since its response is made when its fill passes the pipeline.
 
 Set-state loop
 ~~~~~~~~~~~~~~
@@ -201,7 +201,7 @@ The poison code of a word is its check code XOR 0x03. Its syndrome has weight tw
 
 A response's ``err[0]`` is set when some word of the sector was corrected, and ``err[1]`` when some word was uncorrectable. Corrected data is not written back. An evict entry carries the sector as read (corrected where possible) and ``mc_miss_err`` set when some word was uncorrectable.
 
-A partial write corrects the words it reads. A word whose mask bytes are all set takes the new data and a fresh code. Any other word that had an uncorrectable error is written with the poison code over the merged data, and the response carries ``err[1]``.
+A partial write corrects the words it reads. A word whose mask bytes are all set takes the new data and a fresh code. Any other word that had an uncorrectable error is written with the poison code over the merged data, and the response carries ``err[1]``. The response of a partial write reports only the words that the write keeps in part, because a word it replaces whole loses its error.
 
 Error injection arms one flip of one or two bits of one word in the next sector write (full write, write-back or fill). The positions 0 to 63 select data bits and 64 to 71 select check bits 0 to 7 of that word's code.
 
@@ -229,8 +229,9 @@ Reset         Minimum length                  Effect of this reset alone
                                               ends. A control-domain event in flight is dropped without a strobe.
 ``ctl_rst_n`` 4 cycles of ``ctl_clk``         Windows disabled (base, size and ratio zero), cap 512, injection fields
                                               zero and an armed injection cancelled, AXI4-Lite transfers in flight
-                                              dropped. Cache contents, marks, count and a running walk are kept, and no
-                                              walk starts. No strobe reaches the core domain.
+                                              dropped. Cache contents, marks, count and a running walk are kept, and the
+                                              reset itself starts no walk. An event written before the reset asserted
+                                              may still reach the core domain.
 ============= =============================== ===========================================================================
 
 The minimum length covers the two-stage synchronizer of each domain, the two-cycle transfer of a control event and one ``ctl_clk`` cycle for the AXI4-Lite handshake, with margin. Both resets may be asserted together and released in either order. ``rst_n`` is the reset of the whole core clock domain of the L2 partition, so the crossbar port and the miss controller are reset with it and no transfer from before a core reset is answered after it.

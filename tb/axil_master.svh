@@ -2,7 +2,6 @@ class axil_master;
 
   virtual l2_slice_if vif;
   int response_delay_max;
-  longint last_write_accept_cycle;
   bit write_accepted;
   bit busy;
 
@@ -58,7 +57,6 @@ class axil_master;
       if (vif.axil_awready === 1'b1 && vif.axil_wready === 1'b1) break;
     end
     write_accepted = 1'b1;
-    last_write_accept_cycle = vif.cycle;
     trace($sformatf("register write %h accepted", addr));
     vif.axil_awvalid <= 1'b0;
     vif.axil_wvalid <= 1'b0;

@@ -31,7 +31,7 @@ class l2_ref_model;
   // memory image: entry 0 is what memory holds, the last entry the value a read must return
   bit [255:0] history [bit [34:0]][$];
   int         writes_open [bit [34:0]];
-  expect_t    outstanding [int];
+  expect_t    outstanding [bit [7:0]];
   bit         id_busy [256];
   int         ids_in_use;
 
@@ -39,6 +39,7 @@ class l2_ref_model;
   bit         exact_mode;
   bit [26:0]  tags [SETS][WAYS];
   bit [1:0]   states [SETS][WAYS][SECTORS];
+  // the use order as ages, 7 the least recently used
   bit [2:0]   ages [SETS][WAYS];
   bit         marks [SETS][WAYS];
   bit [255:0] copy_data [SETS][WAYS][SECTORS];

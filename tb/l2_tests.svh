@@ -128,23 +128,40 @@ class l2_tests;
     for (int s = 0; s < 4; s++) list.push_back(sector_address(tag, set, 2'(s)));
   endfunction
 
-  // hits are accepted one a cycle with the response side ready, whatever waits in replay
-  task expect_hit_rate(bit [39:0] sectors [$], int count, string where);
+  // hits are accepted one a cycle with the response side ready, whatever waits in replay, unless
+  // more cycles are allowed; an extra request can go in the middle of the stream
+  task expect_hit_rate(bit [39:0] sectors [$], int count, string where, int cycles = 0,
+                       bit [39:0] middle = 40'b0);
     longint start;
     longint first_cycle;
+    longint first_answer;
     longint answered;
+    int answers;
     first_cycle = -1;
+    first_answer = -1;
     start = driver.accepted;
     answered = monitor.responses;
-    for (int k = 0; k < count; k++) read(sectors[k % sectors.size()]);
-    for (int waited = 0; waited < 4 * count && driver.accepted < start + count; waited++) begin
+    answers = count - (middle != 40'b0);
+    for (int k = 0; k < count; k++) begin
+      if (middle != 40'b0 && k == count / 2) read(middle);
+      else read(sectors[k % sectors.size()]);
+    end
+    for (int waited = 0; waited < 8 * count && monitor.responses < answered + answers; waited++) begin
       @(negedge vif.clk);
       if (first_cycle < 0 && driver.accepted > start) first_cycle = driver.last_accept_cycle;
+      if (first_answer < 0 && monitor.responses > answered) first_answer = monitor.last_response_cycle;
     end
-    if (driver.accepted < start + count || driver.last_accept_cycle - first_cycle != count - 1)
+    if (cycles == 0) cycles = count;
+    trace($sformatf("%s: %0d requests in %0d cycles", where, driver.accepted - start, driver.last_accept_cycle - first_cycle + 1));
+    if (driver.accepted < start + count || driver.last_accept_cycle - first_cycle > cycles - 1)
       bench_error($sformatf("%s: %0d hits took %0d cycles", where, count, driver.last_accept_cycle - first_cycle + 1));
-    for (int waited = 0; waited < 100 && monitor.responses < answered + count; waited++) @(negedge vif.clk);
-    if (monitor.responses < answered + count) bench_error($sformatf("%s: the hits were not answered", where));
+
+    // the hits issue back to back, so their answers leave back to back
+    if (monitor.responses < answered + answers)
+      bench_error($sformatf("%s: the hits were not answered", where));
+    else if (cycles == count && monitor.last_response_cycle - first_answer != count - 1)
+      bench_error($sformatf("%s: the hits were answered over %0d cycles", where,
+                            monitor.last_response_cycle - first_answer + 1));
   endtask
 
   task wait_responses(int limit = 5000);
@@ -522,6 +539,7 @@ class l2_tests;
     case_dirty_victims(6'd6);
     case_pending_replay(6'd7);
     case_all_ways_pending(6'd8);
+    case_replay_head_waits(6'd56, 6'd60);
     case_write_misses(6'd9);
     case_back_to_back_fills(6'd12);
     case_queue_depth(6'd15);
@@ -558,6 +576,8 @@ class l2_tests;
   task case_pending_replay(bit [5:0] set);
     bit [39:0] line;
     bit [39:0] target;
+    bit [39:0] waiting [$];
+    bit [39:0] probe [$];
     line = fresh_line(set);
     target = sector_of(line, 1);
     mc.hold_fills = 1'b1;
@@ -577,6 +597,36 @@ class l2_tests;
     settle();
     read(target);
     wait_quiet();
+
+    // two requests wait for their sectors' fills when a third joins behind one of them and hits
+    // to another set pass; three pushes a round move the waits through every entry of the buffer
+    line = fresh_line(set + 6'd1);
+    line_sectors(line[39:13], set + 6'd1, probe);
+    foreach (probe[i]) read(probe[i]);
+    wait_quiet();
+    for (int round = 0; round < 3; round++) begin
+      waiting.delete();
+      mc.hold_fills = 1'b1;
+      for (int k = 0; k < 2; k++) begin
+        waiting.push_back(sector_of(fresh_line(set), k));
+        read(waiting[k]);
+      end
+      wait_misses_sent();
+      foreach (waiting[k]) write(waiting[k], random_sector(), random_mask());
+      clocks(10);
+      read(waiting[round % 2]);
+      clocks(10);
+      for (int k = 0; k < 24; k++) read(probe[k % 4]);
+      clocks(80);
+      if (mc.fills_sent_for(waiting) != 0) bench_error("a fill was delivered while held");
+      mc.fill_gap = 8;
+      foreach (waiting[k]) mc.release_fill(waiting[k]);
+      mc.hold_fills = 1'b0;
+      wait_quiet();
+      mc.fill_gap = 0;
+      foreach (waiting[k]) read(waiting[k]);
+      wait_quiet();
+    end
   endtask
 
   // a new line for a set whose every way is pending waits for a fill, then takes the filled way
@@ -621,6 +671,38 @@ class l2_tests;
     read(newcomer);
     read(other);
     wait_quiet();
+  endtask
+
+  // a write waits at the head of the replay buffer for its sector's fill while hits pass at full
+  // rate, one more request joining behind it; three entries a round move the wait through every
+  // entry of the buffer
+  task case_replay_head_waits(bit [5:0] first_set, bit [5:0] probe_set);
+    bit [39:0] lines [8];
+    bit [39:0] newcomer;
+    bit [39:0] probe [$];
+    bit [39:0] line;
+    line = fresh_line(probe_set);
+    line_sectors(line[39:13], probe_set, probe);
+    foreach (probe[i]) read(probe[i]);
+    wait_quiet();
+    for (int round = 0; round < 4; round++) begin
+      mc.hold_fills = 1'b1;
+      for (int way = 0; way < 8; way++) begin
+        lines[way] = fresh_line(first_set + 6'(round));
+        read(sector_of(lines[way], way % 4));
+      end
+      wait_misses_sent();
+      newcomer = fresh_line(first_set + 6'(round));
+      read(newcomer);
+      write_full(newcomer);
+      clocks(20);
+      mc.fill_gap = 8;
+      mc.release_fill(sector_of(lines[round], round % 4));
+      wait_misses_sent();
+      clocks(20);
+      expect_hit_rate(probe, 33, "hits and a joining request while the replay head waits", 0, newcomer);
+      settle();
+    end
   endtask
 
   task case_write_misses(bit [5:0] set);
@@ -746,6 +828,7 @@ class l2_tests;
   // persisting lines
 
   task test_persist();
+    bit [39:0] line;
     bit [39:0] addr;
     bit [39:0] lines [$];
     bit [27:0] pages [$];
@@ -812,8 +895,14 @@ class l2_tests;
     check_count("no promotion at the cap");
     reg_write(REG_CAP, 32'h200);
 
-    // demotion walk on a command
+    // demotion walk on a command, taking at most one issue slot in two from hits
+    line = fresh_line(6'd62);
+    lines.delete();
+    line_sectors(line[39:13], 6'd62, lines);
+    foreach (lines[i]) read(lines[i]);
+    wait_quiet();
     reg_write(REG_COMMAND, 32'h1);
+    expect_hit_rate(lines, 40, "hits during a walk", 80);
     expect_walk_busy("after a walk command");
     wait_walk_done();
     check_count("after a walk");
@@ -859,14 +948,17 @@ class l2_tests;
 
   // window bounds and ratios at random, tried on both sides of every edge
   task case_window_edges();
+    bit [39:0] lines [$];
     bit [27:0] base;
     bit [27:0] size;
     bit [28:0] limit;
     bit [7:0] ratio;
     bit [27:0] pages [$];
     bit [39:0] addr;
+    // the windows are all written before the lines go in, since a request queued behind a window
+    // write may be classified with either value
     for (int trial = 0; trial < 6; trial++) begin
-      mc.hold_fills = 1'b1;
+      lines.delete();
       for (int window = 0; window < 4; window++) begin
         base = 28'($urandom);
         size = 28'($urandom) >> $urandom_range(27);
@@ -880,10 +972,12 @@ class l2_tests;
         foreach (pages[i]) begin
           for (int below = 0; below < 2; below++) begin
             addr = page_line(pages[i], ratio, below[0]);
-            if (addr != 40'b0) read(addr);
+            if (addr != 40'b0) lines.push_back(addr);
           end
         end
       end
+      mc.hold_fills = 1'b1;
+      foreach (lines[i]) read(lines[i]);
       settle();
       check_count($sformatf("lines at window edges, trial %0d", trial));
     end
@@ -1004,7 +1098,6 @@ class l2_tests;
                           '{1, 10, 66}, '{2, 63, -1}, '{0, 70, -1}, '{3, 40, 41}};
     bit [39:0] addr;
     bit [39:0] resident;
-    bit [39:0] poisoned;
 
     foreach (cases[i]) begin
       addr = sector_of(fresh_line(6'd30), i % 4);
@@ -1364,7 +1457,7 @@ class l2_tests;
     case_ready_falls_at_reset();
   endtask
 
-  // after a core reset the ages run 7 - way and nothing is marked, so ways go in order
+  // after a core reset way 0 is the oldest and nothing is marked, so ways are taken in order
   task case_victim_order(bit [5:0] set);
     reg_write(REG_WIN_CTRL, 32'h0000_00C8);
     mc.hold_fills = 1'b1;
@@ -1491,6 +1584,7 @@ class l2_tests;
     case_back_to_back_misses();
     case_write_behind_evicting_miss(6'd22, 1);
     case_write_behind_evicting_miss(6'd23, 4);
+    case_write_behind_evicting_miss(6'd27, 4, 1'b1);
     case_dirty_victim_fifo_full(6'd24);
     case_all_ways_pending(6'd25);
     case_poison_partial_write();
@@ -1551,9 +1645,11 @@ class l2_tests;
     end
   endtask
 
-  // a partial write to the old line of a dirty victim, right behind the miss that evicts it
-  task case_write_behind_evicting_miss(bit [5:0] set, int dirty);
+  // a partial write to the old line of a dirty victim, or a read of another sector of the new line,
+  // right behind the miss that evicts it
+  task case_write_behind_evicting_miss(bit [5:0] set, int dirty, bit new_line = 1'b0);
     bit [39:0] old_line;
+    bit [39:0] incoming;
     bit [39:0] line;
     old_line = fresh_line(set);
     for (int s = 0; s < dirty; s++) write_full(sector_of(old_line, s));
@@ -1564,8 +1660,10 @@ class l2_tests;
     end
     wait_quiet();
     mc.hold_fills = 1'b1;
-    read(fresh_line(set));
-    write(sector_of(old_line, dirty - 1), random_sector(), 32'h0000_FF0F);
+    incoming = fresh_line(set);
+    read(incoming);
+    if (new_line) read(sector_of(incoming, 2));
+    else write(sector_of(old_line, dirty - 1), random_sector(), 32'h0000_FF0F);
     wait_misses_sent(400);
     settle();
     for (int s = 0; s < 4; s++) read(sector_of(old_line, s));

@@ -10,6 +10,7 @@ class xbar_monitor;
   logic [7:0] held_id;
   logic [1:0] held_err;
   longint responses;
+  longint last_response_cycle;
   longint last_latency;
   longint read_hits;
   longint min_read_hit_latency;
@@ -48,6 +49,7 @@ class xbar_monitor;
         if (model.outstanding.exists(vif.xbar_rsp_id)) was_write = model.outstanding[vif.xbar_rsp_id].write;
         last_latency = model.response(vif.xbar_rsp_id, vif.xbar_rsp_data, vif.xbar_rsp_err, vif.cycle);
         responses++;
+        last_response_cycle = vif.cycle;
         if (model.last_hit && !was_write) begin
           read_hits++;
           if (last_latency < min_read_hit_latency) min_read_hit_latency = last_latency;
