@@ -248,6 +248,25 @@ shift    1              1            both 10 ns
 
 Scan is full scan with mux-D flops in eight balanced chains (``scan_in[7:0]`` to ``scan_out[7:0]``). Control-domain flops stand on chains of their own. Flops are replaced and stitched by location in the layout flow, so the RTL has the scan ports with ``scan_out`` tied low. The reset synchronizers stay off the chains and are bypassed by ``scan_mode``, and ``scan_out`` is gated by ``scan_mode``, so it is constant in function mode. Clock gates are integrated clock gating cells with their test enable on ``scan_en``, on the queue entries, buffer entries and wide pipeline registers.
 
+Protocol models
+---------------
+
+The miss and fill protocol and the set-state pipeline are model-checked at one set, two ways, two sectors and three lines (``model/README.rst``). The models found seven ways to break the rules above, each now kept as a variant that must fail and as a directed bench case:
+
+============================================================= ======================================== ================
+Counterexample                                                Rule that prevents it                    Bench run
+============================================================= ======================================== ================
+A request replayed behind an eviction waits for a fill        Wake when the evict reads are issued     ``review``
+Two misses to one sector when no way can be allocated         Every miss allocates, else replay        ``review``
+Poison lost through eviction and re-fetch                     The fill carries ``err``                 ``ecc``
+Count drifts when a marked victim is evicted                  The victim's mark leaves the count       ``persist``
+A walk request during a walk leaves a mark behind             The request restarts the walk            ``persist``
+A read right behind a partial write returns stale data        The set hold starts at the write's issue ``same_set``
+A request in a tag-write slot reads the old tag word          No request issue in the tag-write slot   ``review``
+============================================================= ======================================== ================
+
+The models also fixed these rules. A way matches a tag only when at least one of its sectors is not invalid. A fill writes its sector at its own D edge, because the next operation may evict that way and read the filled sector. An evict read that wakes a replay entry does not count itself as still to be issued. The miss controller takes misses whatever the state of ``mc_fill_ready``.
+
 Unit interfaces
 ---------------
 
