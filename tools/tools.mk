@@ -7,6 +7,11 @@ EQUIVALENCE ?= eqcheck
 synthesis = $(SYNTHESIS) tools/synth.tcl
 layout = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit
 
+# the placer's tree builder spends skew on timing unless this bounds it (ps)
+export CTS_ARGS := -max_skew 30
+# the router stops after this many seconds with the violations it has left
+export DETAILED_ROUTE_ARGS := -droute_time_limit 5400
+
 # the checker refuses paths through the build link and inputs in its own folder
 EQUIVALENCE_DIR = $(realpath build)/$(DESIGN)/equivalence
 comma := ,
