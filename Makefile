@@ -30,6 +30,7 @@ LIBS_SLVT = $(LIB_DIR)/asap7sc7p5t_AO_SLVT_$(1)_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_$(1)_nldm_211120.lib.gz
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 SLOW_LIBS := $(call LIBS_LVT,SS) $(call LIBS_SLVT,SS) $(MACRO_LIBS)
+FAST_LIBS := $(call LIBS_LVT,FF) $(call LIBS_SLVT,FF) $(MACRO_LIBS)
 LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
         $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
@@ -38,18 +39,26 @@ LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_22012
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* FAx1*
 
 include tools/tools.mk
+include tools/checks.mk
 
 export DESIGN BUILD PLATFORM_DIR THREADS RTL_FILES SDC_FUNC SDC_SHIFT KEEP_NETS KEEP_MODULES DONT_USE_CELLS LEFS
 export SYNTH_LIBS := $(SLOW_LIBS)
-export SLOW_LIBS
+export SLOW_LIBS FAST_LIBS
 export SYNTH_DIR := $(BUILD)/synth
 
 stamp = scripts/content_hash
 flow_common := flow/settings.tcl flow/load.tcl $(SDC_FUNC)
+corner_common := flow/settings.tcl flow/load_corners.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/report.tcl $(SDC_FUNC)
 
-.PHONY: all synth floorplan pdn global_place place picture cells slvt ci_checks check_floorplan check_place equivalence early \
-  ci-flow model bench clean FORCE
-all: place
+# the macros have no layout of their own, so they stay black boxes in the GDS
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fakeram7_.*|fakeregfile_.*
+FINAL := $(BUILD)/final/$(DESIGN)
+
+.PHONY: all synth floorplan pdn global_place place cts global_route detail_route final gds route picture cells slvt \
+  ci_checks check_floorplan check_place equivalence early ci-function ci-flow ci-equivalence ci-early ci-floorplan \
+  signoff ci ci-scan ci-reset model bench clean FORCE
+all: route
 
 # synthesis
 $(BUILD)/synth.hash: FORCE
@@ -62,9 +71,9 @@ $(SYNTH_DIR)/$(DESIGN).v: $(BUILD)/synth.hash
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
-# layout stages, each from the database of the one before
+# layout stages, each from the database of the one before; a stage runs again only when its inputs' content changes
 $(BUILD)/floorplan.hash: $(SYNTH_DIR)/$(DESIGN).v FORCE
-	@$(stamp) $@ $< $(flow_common) flow/floorplan.tcl flow/scan_swap.tcl
+	@$(stamp) $@ -s "$(DONT_USE_CELLS)" $< $(flow_common) flow/floorplan.tcl flow/scan_swap.tcl
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
 	$(layout) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; exit 1)
@@ -76,7 +85,7 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.hash
 	$(layout) flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 || (tail -20 $(BUILD)/pdn.log; exit 1)
 
 $(BUILD)/global_place.hash: $(BUILD)/pdn.odb FORCE
-	@$(stamp) $@ $< $(flow_common) flow/global_place.tcl flow/scan_stitch.tcl flow/report.tcl
+	@$(stamp) $@ $< $(flow_common) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.hash
 	$(layout) flow/global_place.tcl > $(BUILD)/global_place.log 2>&1 || (tail -20 $(BUILD)/global_place.log; exit 1)
@@ -87,14 +96,53 @@ $(BUILD)/place.hash: $(BUILD)/global_place.odb FORCE
 $(BUILD)/place.odb: $(BUILD)/place.hash
 	$(layout) flow/detail_place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
 
+$(BUILD)/cts.hash: $(BUILD)/place.odb FORCE
+	@$(stamp) $@ -s "$(FAST_LIBS) $(CTS_ARGS)" $< $(corner_common) flow/cts.tcl
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(layout) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; exit 1)
+
+$(BUILD)/global_route.hash: $(BUILD)/cts.odb FORCE
+	@$(stamp) $@ $< $(corner_common) flow/global_route.tcl
+
+$(BUILD)/global_route.odb: $(BUILD)/global_route.hash
+	$(layout) flow/global_route.tcl > $(BUILD)/global_route.log 2>&1 || (tail -20 $(BUILD)/global_route.log; exit 1)
+
+$(BUILD)/detail_route.hash: $(BUILD)/global_route.odb FORCE
+	@$(stamp) $@ $< $(corner_common) flow/detail_route.tcl
+
+$(BUILD)/detail_route.odb: $(BUILD)/detail_route.hash
+	$(layout) flow/detail_route.tcl > $(BUILD)/detail_route.log 2>&1 || (tail -20 $(BUILD)/detail_route.log; exit 1)
+
+$(BUILD)/final.hash: $(BUILD)/detail_route.odb FORCE
+	@$(stamp) $@ $< $(corner_common) flow/finish.tcl
+
+$(FINAL).def: $(BUILD)/final.hash
+	$(layout) flow/finish.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
+
+$(FINAL).gds: $(FINAL).def scripts/merge_gds.py
+	python3 scripts/merge_gds.py $(FINAL).def $@ --top $(DESIGN) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LEFS) --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' > $(BUILD)/gds.log 2>&1 || (cat $(BUILD)/gds.log; exit 1)
+
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb picture cells slvt check_place
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
+detail_route: $(BUILD)/detail_route.odb
+final: $(FINAL).def
+gds: $(FINAL).gds
+route: $(FINAL).gds $(FINAL).png
 
 # pictures come from the open tool, which reads the DEF
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen STAGE=place openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place.def IMAGE=$@ RESOLUTION=0.25 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+$(FINAL).png: $(FINAL).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL).def IMAGE=$@ RESOLUTION=0.5 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1
 
 picture: $(BUILD)/place.png
 
@@ -104,7 +152,7 @@ cells: $(SYNTH_DIR)/$(DESIGN).v
 slvt: $(BUILD)/place.odb
 	python3 scripts/slvt_share.py $(BUILD)/place.def
 
-# the CI gate: constraints, macros and supplies in both modes, then the netlist against the RTL
+# the CI gate: constraints, macros and supplies in both modes
 ci_checks: $(BUILD)/global_place.odb
 	@for mode in func shift; do \
 	  CHECK_MODE=$$mode $(layout) flow/ci_checks.tcl > $(BUILD)/ci_checks.$$mode.log 2>&1; status=$$?; \
@@ -114,10 +162,8 @@ ci_checks: $(BUILD)/global_place.odb
 equivalence: $(BUILD)/global_place.odb
 	$(call equivalence,$(BUILD)/global_place.v)
 
-early: $(BUILD)/global_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/global_place.def
-
-ci-flow: ci_checks equivalence check_floorplan
+early: $(BUILD)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/ci/signoff_early
 
 check_floorplan: $(BUILD)/global_place.odb
 	python3 scripts/check_floorplan.py --global $(BUILD)/global_place.def
@@ -125,11 +171,70 @@ check_floorplan: $(BUILD)/global_place.odb
 check_place: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/place.def
 
+# targets of the continuous integration
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
+
+ci-flow: ci_checks check_floorplan
+
+ci-equivalence: equivalence
+
+ci-early: early
+
+# the check must also fail on a floorplan known to be wrong
+ci-floorplan: check_place
+	@if python3 scripts/check_floorplan.py tests/cases/bad_floorplan.def > $(BUILD)/bad_floorplan.log 2>&1; then \
+	  echo "the floorplan check passed tests/cases/bad_floorplan.def"; exit 1; \
+	else \
+	  echo "the floorplan check fails tests/cases/bad_floorplan.def with $$(grep -c '^FAULT' $(BUILD)/bad_floorplan.log) faults, as it must"; \
+	fi
+
+# the whole sign-off on the routed layout, then the checks that the sign-off command does not make;
+# every check runs, and any failure fails the target
+OWN_CHECKS := "python3 scripts/slvt_share.py $(FINAL).def" \
+  "python3 scripts/check_floorplan.py $(FINAL).def" \
+  "python3 scripts/spare_share.py $(FINAL).def" \
+  "$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL).v" \
+  "$(MAKE) --no-print-directory reset-xcheck"
+
+signoff: route
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $$check || failed="$$failed [$$check]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# the test command: every step runs, and the last line counts them
+CI_STEPS := ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-scan ci-reset
+
+# chains are stitched at global placement, so the scan check runs on that netlist
+ci-scan: $(BUILD)/global_place.odb
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/global_place.v
+	$(MAKE) --no-print-directory scan-shift-selftest NETLIST=$(BUILD)/global_place.v
+
+ci-reset: reset-xcheck reset-xcheck-selftest
+
+ci:
+	@mkdir -p build/ci; passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    tail -n 3 build/ci/$$step.log; passed=$$((passed + 1)); \
+	  else \
+	    tail -n 40 build/ci/$$step.log; echo "=== $$step FAILED"; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 model:
 	$(MAKE) -C model
 
 bench:
-	scripts/run_bench
+	signoff run signoff/$(DESIGN).toml --only design,bench --out build/bench
 
 clean:
 	rm -rf $(BUILD)

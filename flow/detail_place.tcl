@@ -12,6 +12,7 @@ check_placement -verbose
 
 global_connect
 
+estimate_parasitics -placement
 set stage place
 source flow/report.tcl
 write_db $build/place.odb

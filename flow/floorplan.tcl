@@ -88,31 +88,33 @@ puts [format "outline: cells %.1f um2, macros %.1f um2, L core %.1f um2, utiliza
 set core_east [expr {$m + $core_width}]
 set east_x [snap [expr {$core_east - $data_width}] $placement_grid down]
 set east_pair_x [snap [expr {$east_x - $channel_width - $data_width}] $placement_grid down]
-set west_x [snap [expr {$east_pair_x - $data_width}] $placement_grid down]
+set west_x [snap [expr {$east_pair_x - $data_width - $macro_spacing}] $placement_grid down]
 set west_pair_x [snap [expr {$west_x - $channel_width - $data_width}] $placement_grid down]
 set column_x [list $west_pair_x $west_x $east_pair_x $east_x]
 proc way_of {inst} {
   regexp {(\d+)\D*$} [string map {.u_macro ""} [$inst getName]] -> way
   return $way
 }
+# the upper row stands clear of the lower one's pins at its top edge
+set row_pitch [snap [expr {$data_height + $macro_row_gap}] $placement_grid up]
 foreach inst [lsort -command {apply {{a b} {expr {[way_of $a] - [way_of $b]}}}} $data_macros] {
   set way [way_of $inst]
   set channel [expr {$way / 4}]
   set side [expr {$way % 2}]
   set row [expr {($way % 4) / 2}]
   set x [lindex $column_x [expr {2 * $channel + $side}]]
-  set y [expr {$m + $row * $data_height}]
+  set y [expr {$m + $row * $row_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$side ? "R0" : "MY"}] -exact
 }
 set array_west [lindex $column_x 0]
-set array_top [expr {$m + 2 * $data_height}]
+set array_top [expr {$m + $row_pitch + $data_height}]
 
 # check bits beside the array, pins west
-set check_x [snap [expr {$array_west - [width_of $check_macro]}] $placement_grid down]
+set check_x [snap [expr {$array_west - [width_of $check_macro] - $macro_spacing}] $placement_grid down]
 place_macro -macro_name [$check_macro getName] -location [list $check_x $m] -orientation R0 -exact
 
 # set-state cluster at the elbow: tag macro pins west, register files pins east, logic between
-set elbow_y [snap [expr {$notch_y - $m}] $placement_grid up]
+set elbow_y [snap [expr {$notch_y - $m + $elbow_passage}] $placement_grid up]
 set notch_west [expr {$notch_x - $m}]
 set tag_x [snap [expr {$notch_west - $fill_band - [width_of $tag_macro]}] $placement_grid down]
 place_macro -macro_name [$tag_macro getName] -location [list $tag_x $elbow_y] -orientation R0 -exact
@@ -120,7 +122,7 @@ set state_x [snap [expr {$tag_x - $state_gap - [width_of [lindex $state_macros 0
 set state_y $elbow_y
 foreach inst $state_macros {
   place_macro -macro_name [$inst getName] -location [list $state_x $state_y] -orientation MY -exact
-  set state_y [snap [expr {$state_y + [height_of $inst]}] $placement_grid up]
+  set state_y [snap [expr {$state_y + [height_of $inst] + $macro_spacing}] $placement_grid up]
 }
 foreach inst [concat $data_macros $check_macro $tag_macro $state_macros] {
   $inst setPlacementStatus FIRM
@@ -131,7 +133,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # regions for the channel logic and the miss buffer
-proc make_region {name box patterns} {
+proc make_region {name boxes patterns} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set members {}
@@ -145,17 +147,25 @@ proc make_region {name box patterns} {
     return
   }
   set region [odb::dbRegion_create $block $name]
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $members { $group addInst $inst }
   puts "region $name: [llength $members] cells"
 }
 set west_channel [list [expr {[lindex $column_x 0] + $data_width}] $m [lindex $column_x 1] $array_top]
 set east_channel [list [expr {[lindex $column_x 2] + $data_width}] $m [lindex $column_x 3] $array_top]
-make_region west_channel $west_channel $west_channel_cells
-make_region east_channel $east_channel $east_channel_cells
-make_region miss_strip [list $notch_west [expr {$array_top + $macro_halo}] $core_east [expr {$notch_y - $m}]] $miss_strip_cells
+make_region west_channel [list $west_channel] $west_channel_cells
+make_region east_channel [list $east_channel] $east_channel_cells
+
+# the miss buffer's wiring overflowed the strip alone, so its region goes on west under the elbow, above the
+# check-bit macro
+set strip [list $notch_west [expr {$array_top + $macro_halo}] $core_east [expr {$notch_y - $m}]]
+set passage [list [expr {$check_x + $macro_halo}] [expr {$m + [height_of $check_macro] + $macro_halo}] \
+  $notch_west [expr {$elbow_y - $macro_halo}]]
+make_region miss_strip [list $strip $passage] $miss_strip_cells
 
 # pins: crossbar west, miss and fill on the notch, control, clocks and test south of the logic
 proc ports_like {patterns} {
@@ -186,8 +196,9 @@ set pin_margin 4.0
 set west_split [expr {$die_height * 0.48}]
 spread_pins [ports_like {xbar_rsp_*}] M4 0 $pin_margin 0 $west_split {0.042 0}
 spread_pins [ports_like {xbar_req_*}] M4 0 $west_split 0 [expr {$die_height - $pin_margin}] {0.042 0}
-spread_pins [ports_like {mc_miss_*}] M5 [expr {$notch_x + $pin_margin}] $notch_y [expr {$die_width - $pin_margin}] $notch_y {0 -0.042}
-spread_pins [ports_like {mc_fill_*}] M4 $notch_x [expr {$notch_y + $pin_margin}] $notch_x [expr {$die_height - $pin_margin}] {-0.042 0}
+# the router takes the notch for an obstruction, so pins there end one spacing short of its edge
+spread_pins [ports_like {mc_miss_*}] M5 [expr {$notch_x + $pin_margin}] $notch_y [expr {$die_width - $pin_margin}] $notch_y {0 -0.120}
+spread_pins [ports_like {mc_fill_*}] M4 $notch_x [expr {$notch_y + $pin_margin}] $notch_x [expr {$die_height - $pin_margin}] {-0.120 0}
 spread_pins [concat [ports_like {scan_in* scan_mode scan_en rst_n clk ctl_clk ctl_rst_n}] [ports_like {axil_*}] [ports_like {scan_out*}]] \
   M5 $pin_margin 0 [expr {$check_x - $macro_halo - $pin_margin}] 0 {0 0.042}
 

@@ -4,12 +4,17 @@ read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
+source flow/spares.tcl
 source flow/scan_stitch.tcl
-global_placement -incremental -timing_driven -density $place_density
+
+# a buffer at every port that switches, so that no port drives or loads logic straight
+buffer_ports -inputs -outputs
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 global_connect
 
+estimate_parasitics -placement
 set stage global_place
 source flow/report.tcl
 write_db $build/global_place.odb

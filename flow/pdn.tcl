@@ -6,19 +6,21 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails, M5 and M6 straps over logic and macros, M8 and M9 mesh with the M9 straps as pins
+# rails, M5 and M6 straps over logic and macros, M7 straps up to the M8 and M9 mesh, whose M9 straps are the pins
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $strap5 M6 $strap6 M8 $strap8 M9 $strap9] {
+foreach {layer strap} [list M5 $strap5 M6 $strap6 M7 $strap7 M8 $strap8 M9 $strap9] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# cuts of the M6 to M7 and M8 to M9 vias are spread to the deck's spacing, which the default arrays break
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# cuts of the M6 to M7 and M8 to M9 vias are spread to the deck's spacing, which the default arrays break;
+# a stack straight from M5 to M8 left M6 and M7 pads that break the M6 width and V7 enclosure rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro supply pins on M4 reach the M5 straps that cross them

@@ -1,11 +1,9 @@
-set build $::env(BUILD)
-set stage $::env(STAGE)
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
-read_def $build/$stage.def
+read_def $::env(DEF)
 
-# cells, macros and pins without the supply wiring
-save_image -resolution 0.25 \
+# cells, macros, pins and signal wires without the supply grid
+save_image -resolution $::env(RESOLUTION) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build/$stage.png
+  $::env(IMAGE)

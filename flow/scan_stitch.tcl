@@ -55,10 +55,26 @@ if {$core_chains} { set chains [slice_chains $core_chain $core_chains] }
 if {$control_chains} { lappend chains {*}[slice_chains $control_chain $control_chains] }
 
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster $scan_in_delay_cell]
+set port_buffer_master [[ord::get_db] findMaster $scan_out_buffer_cell]
 set scan_mode_net [net_of_port scan_mode]
 set index 0
 foreach chain $chains {
   set previous [net_of_port "scan_in\[$index\]"]
+
+  # scan_in has no hold margin in shift mode, which the repairs never see, so delay cells under dont_touch
+  # hold it
+  set pin_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+  for {set stage 0} {$stage < $scan_in_delay_stages} {incr stage} {
+    set delay [odb::dbInst_create $block $delay_master "scan_in_delay_${index}_$stage"]
+    set output [odb::dbNet_create $block "scan_in_delayed_${index}_$stage"]
+    [$delay findITerm A] connect $previous
+    [$delay findITerm Y] connect $output
+    $delay setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}]
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+    set previous $output
+  }
   foreach inst $chain {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -82,12 +98,22 @@ foreach chain $chains {
     }
   }
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_mode_net
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated
   set pin_box [[$block findBTerm "scan_out\[$index\]"] getBBox]
   $gate setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}]
   $gate setPlacementStatus PLACED
+
+  # the port gets a buffer of its own under dont_touch, since the port buffering skips an output held
+  # constant and repairs take out buffers they find idle
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round(0.5 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   puts "scan chain $index: [llength $chain] flops"
   incr index
 }

@@ -16,16 +16,21 @@ set notch_width 184.896
 set min_core_width 296.0
 set channel_width 30.0
 set fill_band 12.0
+# the tag macro and register files stand this far above the notch's level, so that the wires from the west
+# into the miss strip pass under them; level with the notch the passage overflowed at global routing
+set elbow_passage 24.0
 set state_gap 24.0
 set macro_halo 2.0
+# macros back to back keep this gap, since their obstructions may not touch at the corners
+set macro_spacing 0.1
+set macro_row_gap 0.5
 set min_row_stack 14.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# regions by instance path; the channel regions (u_data_path.u_channel_0.* and _1.*) are left empty,
-# because at placement they cost 400 ps on the way mux select
-set west_channel_cells {}
-set east_channel_cells {}
+# regions by instance path: the first stage of the way mux in its channel, the miss buffer in its strip
+set west_channel_cells {u_data_path.u_channel_0.*}
+set east_channel_cells {u_data_path.u_channel_1.*}
 set miss_strip_cells {u_miss_buffer.*}
 
 # scan
@@ -33,11 +38,27 @@ set scan_chains 8
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_flop_vt L
 set control_clock ctl_clk
+set scan_in_delay_cell HB4xp67_ASAP7_75t_L
+set scan_in_delay_stages 2
+set scan_out_buffer_cell BUFx2_ASAP7_75t_L
+
+# spares: the gate mix of the Rev B changes in each cluster, with one scan flop on a clock leaf
+set spare_share 0.03
+set spare_vt L
+set spare_gates {OR2x2 3 OR3x1 2 OR4x1 2 OR5x1 1 INVx1 2 AND5x1 1 AND2x2 1 OA21x2 7 AO21x1 1}
+set spare_flop SDFHx1
+set spare_tie TIELOx1
+set spare_clock clk
+set spare_set_state_cells {u_victim_select.* u_tag_pipe.*}
+set spare_control_cells {u_ctl_regs.*}
+set spare_dense_radius 20.0
+set spare_row_span 6.0
 
 # power grid
 set rail_width 0.018
 set strap5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap7 {width 0.544 spacing 2.0 pitch 40.0 offset 10.0}
 set strap8 {width 1.6 spacing 2.0 pitch 40.0 offset 10.0}
 set strap9 {width 1.6 spacing 2.0 pitch 40.0 offset 10.0}
 
@@ -45,3 +66,30 @@ set strap9 {width 1.6 spacing 2.0 pitch 40.0 offset 10.0}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
+
+# clock trees: leaves aim at this slew (ps) at SS, under the 60 ps that sign-off allows at TT
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_max_slew 55
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+# the macros' clock pins lead the flops' mean arrival at FF by this much (ps), so that their 50 ps hold is met by skew
+set macro_lead {45 60}
+# mean arrivals of ctl_clk and clk at SS agree within this (ps)
+set clock_match 5.0
+
+# repair after the tree; hold at FF with the delay cells that the platform bars for pin access
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing; detailed routing starts only with setup between registers missed by no more than this (ps)
+set route_slack_limit 30
+set route_hold_margin 15
+set route_hold_rounds 2
+set routing_adjustment 0.25
+set congestion_iterations 50
+# gap cells in both flavours, since each fills beside cells of its own implant
+set decap_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set route_iterations 64

@@ -256,6 +256,27 @@ def main():
                 found.append((inst, pin))
         return found
 
+    def to_port(net, port, depth=0):
+        # whether a net reaches a port, on through the buffers that repair put on it
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN":
+                if pin == port:
+                    return True
+            elif depth < 16 and pin == "A" and masters.get(inst, "").startswith(BUFFERS):
+                if to_port(pins_of[inst].get("Y"), port, depth + 1):
+                    return True
+        return False
+
+    def from_port(net, port, depth=0):
+        # whether a net comes from a port, back through the buffers that repair put on it
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN":
+                if pin == port:
+                    return True
+            elif depth < 16 and pin == "Y" and masters.get(inst, "").startswith(("BUF", "HB")):
+                return from_port(pins_of[inst].get("A"), port, depth + 1)
+        return False
+
     chains = []
     seen = set()
     for index in range(int(number(settings, "scan_chains"))):
@@ -269,8 +290,8 @@ def main():
             seen.add(following[0])
             net = pins_of[following[0]].get("QN")
         gate = [inst for inst, pin in reached(net, ("A", "B")) if masters.get(inst, "").startswith("AND2") and
-                pins_of[inst].get("Y") == pins_of["PIN"].get(f"scan_out[{index}]")]
-        if not gate or pins_of["PIN"].get("scan_mode") not in pins_of[gate[0]].values():
+                to_port(pins_of[inst].get("Y"), f"scan_out[{index}]")]
+        if not gate or not any(from_port(net, "scan_mode") for net in pins_of[gate[0]].values()):
             faults.append(f"scan chain {index}: does not end in a gate of scan_mode before scan_out[{index}]")
         kinds = {clock_of(pins_of[inst].get("CLK")) == settings["control_clock"] for inst in chain}
         if len(kinds) > 1:
