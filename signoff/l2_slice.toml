@@ -1,6 +1,9 @@
 include = "signoff/l2_slice.limits.toml"
 design = "design.json"
 
+# ctl_clk is clk divided by two outside the block, with rising edges aligned
+related_clocks = [["clk", "ctl_clk"]]
+
 [files]
 synth = "build/l2_slice/synth/l2_slice.v"
 def = "build/l2_slice/final/l2_slice.def"
@@ -36,3 +39,50 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by location after the floorplan"
+
+# gate-level runs give the clock gates their insertion delay; with none, the
+# simulator's event loop did not settle on the gated clocks
+[sim]
+delay_ps = { "ICGx1_ASAP7_75t_L" = 20 }
+
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_core_reset_ctl.first_stage", "u_core_reset_ctl.second_stage"]
+modes = ["func"]
+reason = "the core reset asserts at once and is released through a two-stage synchronizer on each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_ctl_reset.first_stage", "u_ctl_reset.second_stage"]
+modes = ["func"]
+reason = "the control reset asserts at once and is released through a two-stage synchronizer on ctl_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["ctl_rst_n", "rst_n"]
+reason = "each domain's synchronized reset also holds logic of the other domain (event strobes, the injection cancel, the control port's acceptance); its release is timed because the clocks are synchronous, and its assertion only clears or holds state, as in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, and shift mode holds both resets inactive"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every control-port response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "xbar_req_addr[0]", "xbar_req_addr[1]", "xbar_req_addr[2]", "xbar_req_addr[3]", "xbar_req_addr[4]"]
+reason = "register addresses are word aligned, no register field uses write data bits 30:28, and a request covers a whole sector, so the byte address bits 4:0 are not used"
+
+# one feed point at the middle of each M9 strap, where the chip grid's vias land,
+# rather than the whole strap, so the drop is not understated
+[power]
+sources.VDD = [["M9", 15.76, 141.21], ["M9", 55.76, 141.21], ["M9", 95.76, 141.21], ["M9", 135.76, 96.83], ["M9", 175.76, 96.83], ["M9", 215.76, 96.83], ["M9", 255.76, 96.83], ["M9", 295.76, 96.83]]
+sources.VSS = [["M9", 12.16, 141.21], ["M9", 52.16, 141.21], ["M9", 92.16, 141.21], ["M9", 132.16, 96.83], ["M9", 172.16, 96.83], ["M9", 212.16, 96.83], ["M9", 252.16, 96.83], ["M9", 292.16, 96.83]]
