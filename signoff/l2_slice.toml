@@ -40,11 +40,6 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by location after the floorplan"
 
-# gate-level runs give the clock gates their insertion delay; with none, the
-# simulator's event loop did not settle on the gated clocks
-[sim]
-delay_ps = { "ICGx1_ASAP7_75t_L" = 20 }
-
 
 [[crossing]]
 scheme = "reset"

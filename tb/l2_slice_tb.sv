@@ -6,6 +6,32 @@ module l2_slice_tb;
   l2_slice_if bus ();
   logic [7:0] scan_out;
 
+  // outputs reach the interface only when they change or at a clock edge, because the
+  // simulator wakes every reader of an interface member on each write, and on the netlist it
+  // rewrote them within one time step without end
+  logic               dut_xbar_req_ready;
+  logic               dut_xbar_rsp_valid;
+  logic [255:0]       dut_xbar_rsp_data;
+  logic [7:0]         dut_xbar_rsp_id;
+  logic [1:0]         dut_xbar_rsp_err;
+  logic               dut_mc_miss_valid;
+  logic [1:0]         dut_mc_miss_kind;
+  logic [39:5]        dut_mc_miss_addr;
+  logic [2:0]         dut_mc_miss_way;
+  logic [7:0]         dut_mc_miss_id;
+  logic [255:0]       dut_mc_miss_data;
+  logic [31:0]        dut_mc_miss_mask;
+  logic               dut_mc_miss_err;
+  logic               dut_mc_fill_ready;
+  logic               dut_axil_awready;
+  logic               dut_axil_wready;
+  logic               dut_axil_bvalid;
+  logic [1:0]         dut_axil_bresp;
+  logic               dut_axil_arready;
+  logic               dut_axil_rvalid;
+  logic [31:0]        dut_axil_rdata;
+  logic [1:0]         dut_axil_rresp;
+
   l2_slice dut (
     .clk            (bus.clk),
     .ctl_clk        (bus.ctl_clk),
@@ -16,28 +42,28 @@ module l2_slice_tb;
     .scan_in        (8'b0),
     .scan_out       (scan_out),
     .xbar_req_valid (bus.xbar_req_valid),
-    .xbar_req_ready (bus.xbar_req_ready),
+    .xbar_req_ready (dut_xbar_req_ready),
     .xbar_req_write (bus.xbar_req_write),
     .xbar_req_addr  (bus.xbar_req_addr),
     .xbar_req_data  (bus.xbar_req_data),
     .xbar_req_mask  (bus.xbar_req_mask),
     .xbar_req_id    (bus.xbar_req_id),
-    .xbar_rsp_valid (bus.xbar_rsp_valid),
+    .xbar_rsp_valid (dut_xbar_rsp_valid),
     .xbar_rsp_ready (bus.xbar_rsp_ready),
-    .xbar_rsp_data  (bus.xbar_rsp_data),
-    .xbar_rsp_id    (bus.xbar_rsp_id),
-    .xbar_rsp_err   (bus.xbar_rsp_err),
-    .mc_miss_valid  (bus.mc_miss_valid),
+    .xbar_rsp_data  (dut_xbar_rsp_data),
+    .xbar_rsp_id    (dut_xbar_rsp_id),
+    .xbar_rsp_err   (dut_xbar_rsp_err),
+    .mc_miss_valid  (dut_mc_miss_valid),
     .mc_miss_ready  (bus.mc_miss_ready),
-    .mc_miss_kind   (bus.mc_miss_kind),
-    .mc_miss_addr   (bus.mc_miss_addr),
-    .mc_miss_way    (bus.mc_miss_way),
-    .mc_miss_id     (bus.mc_miss_id),
-    .mc_miss_data   (bus.mc_miss_data),
-    .mc_miss_mask   (bus.mc_miss_mask),
-    .mc_miss_err    (bus.mc_miss_err),
+    .mc_miss_kind   (dut_mc_miss_kind),
+    .mc_miss_addr   (dut_mc_miss_addr),
+    .mc_miss_way    (dut_mc_miss_way),
+    .mc_miss_id     (dut_mc_miss_id),
+    .mc_miss_data   (dut_mc_miss_data),
+    .mc_miss_mask   (dut_mc_miss_mask),
+    .mc_miss_err    (dut_mc_miss_err),
     .mc_fill_valid  (bus.mc_fill_valid),
-    .mc_fill_ready  (bus.mc_fill_ready),
+    .mc_fill_ready  (dut_mc_fill_ready),
     .mc_fill_set    (bus.mc_fill_set),
     .mc_fill_way    (bus.mc_fill_way),
     .mc_fill_sector (bus.mc_fill_sector),
@@ -46,23 +72,46 @@ module l2_slice_tb;
     .mc_fill_dirty  (bus.mc_fill_dirty),
     .mc_fill_err    (bus.mc_fill_err),
     .axil_awvalid   (bus.axil_awvalid),
-    .axil_awready   (bus.axil_awready),
+    .axil_awready   (dut_axil_awready),
     .axil_awaddr    (bus.axil_awaddr),
     .axil_wvalid    (bus.axil_wvalid),
-    .axil_wready    (bus.axil_wready),
+    .axil_wready    (dut_axil_wready),
     .axil_wdata     (bus.axil_wdata),
     .axil_wstrb     (bus.axil_wstrb),
-    .axil_bvalid    (bus.axil_bvalid),
+    .axil_bvalid    (dut_axil_bvalid),
     .axil_bready    (bus.axil_bready),
-    .axil_bresp     (bus.axil_bresp),
+    .axil_bresp     (dut_axil_bresp),
     .axil_arvalid   (bus.axil_arvalid),
-    .axil_arready   (bus.axil_arready),
+    .axil_arready   (dut_axil_arready),
     .axil_araddr    (bus.axil_araddr),
-    .axil_rvalid    (bus.axil_rvalid),
+    .axil_rvalid    (dut_axil_rvalid),
     .axil_rready    (bus.axil_rready),
-    .axil_rdata     (bus.axil_rdata),
-    .axil_rresp     (bus.axil_rresp)
+    .axil_rdata     (dut_axil_rdata),
+    .axil_rresp     (dut_axil_rresp)
   );
+
+  always @(dut_xbar_req_ready or posedge bus.clk) bus.xbar_req_ready = dut_xbar_req_ready;
+  always @(dut_xbar_rsp_valid or posedge bus.clk) bus.xbar_rsp_valid = dut_xbar_rsp_valid;
+  always @(dut_xbar_rsp_data or posedge bus.clk) bus.xbar_rsp_data = dut_xbar_rsp_data;
+  always @(dut_xbar_rsp_id or posedge bus.clk) bus.xbar_rsp_id = dut_xbar_rsp_id;
+  always @(dut_xbar_rsp_err or posedge bus.clk) bus.xbar_rsp_err = dut_xbar_rsp_err;
+  always @(dut_mc_miss_valid or posedge bus.clk) bus.mc_miss_valid = dut_mc_miss_valid;
+  always @(dut_mc_miss_kind or posedge bus.clk) bus.mc_miss_kind = dut_mc_miss_kind;
+  always @(dut_mc_miss_addr or posedge bus.clk) bus.mc_miss_addr = dut_mc_miss_addr;
+  always @(dut_mc_miss_way or posedge bus.clk) bus.mc_miss_way = dut_mc_miss_way;
+  always @(dut_mc_miss_id or posedge bus.clk) bus.mc_miss_id = dut_mc_miss_id;
+  always @(dut_mc_miss_data or posedge bus.clk) bus.mc_miss_data = dut_mc_miss_data;
+  always @(dut_mc_miss_mask or posedge bus.clk) bus.mc_miss_mask = dut_mc_miss_mask;
+  always @(dut_mc_miss_err or posedge bus.clk) bus.mc_miss_err = dut_mc_miss_err;
+  always @(dut_mc_fill_ready or posedge bus.clk) bus.mc_fill_ready = dut_mc_fill_ready;
+  always @(dut_axil_awready or posedge bus.clk) bus.axil_awready = dut_axil_awready;
+  always @(dut_axil_wready or posedge bus.clk) bus.axil_wready = dut_axil_wready;
+  always @(dut_axil_bvalid or posedge bus.clk) bus.axil_bvalid = dut_axil_bvalid;
+  always @(dut_axil_bresp or posedge bus.clk) bus.axil_bresp = dut_axil_bresp;
+  always @(dut_axil_arready or posedge bus.clk) bus.axil_arready = dut_axil_arready;
+  always @(dut_axil_rvalid or posedge bus.clk) bus.axil_rvalid = dut_axil_rvalid;
+  always @(dut_axil_rdata or posedge bus.clk) bus.axil_rdata = dut_axil_rdata;
+  always @(dut_axil_rresp or posedge bus.clk) bus.axil_rresp = dut_axil_rresp;
 
   l2_ref_model model;
   xbar_driver driver;
