@@ -1,4 +1,3 @@
-# chains by location: control-domain flops on chains of their own, each chain up one half of its slice and down the other
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -12,47 +11,104 @@ proc net_of_port {name} {
   return $net
 }
 
-set control_flops {}
-foreach cell [all_registers -clock $control_clock -cells] {
-  dict set control_flops [[sta::sta_to_db_inst $cell] getName] 1
+# the clock gate or port behind a clock net, back through buffers and inverters
+proc clock_source {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return [clock_source [[$inst findITerm A] getNet]]
+    }
+    return [$inst getName]
+  }
+  return none
 }
-set core_chain {}
-set control_chain {}
+
+set control_names {}
+foreach cell [all_registers -clock $control_clock -cells] {
+  dict set control_names [[sta::sta_to_db_inst $cell] getName] 1
+}
+
+# flops grouped by clock gate, or by root where there is none. A hop between gated branches sees their skew
+# and takes hold buffers, so each group is stitched whole.
+set core_groups {}
+set control_groups {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[dict exists $control_flops [$inst getName]]} {
-    lappend control_chain $inst
-  } else {
-    lappend core_chain $inst
-  }
-}
-set total [expr {[llength $core_chain] + [llength $control_chain]}]
-set control_chains [expr {[llength $control_chain] ? max(1, round($scan_chains * [llength $control_chain] / double($total))) : 0}]
-set core_chains [expr {$scan_chains - $control_chains}]
-
-proc center_of {inst} {
   set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# cut a domain into vertical slices of equal count, one chain each
-proc slice_chains {flops count} {
-  set sorted [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[center_of $inst] }]]
-  set chains {}
-  set size [expr {double([llength $sorted]) / $count}]
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set slice [lrange $sorted [expr {round($chain * $size)}] [expr {round(($chain + 1) * $size) - 1}]]
-    set half [expr {[llength $slice] / 2}]
-    set up [lsort -integer -index 2 [lrange $slice 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $slice $half end]]
-    lappend chains [lmap item [concat $up $down] { lindex $item 0 }]
+  set item [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set source [clock_source [[$inst findITerm CLK] getNet]]
+  if {[dict exists $control_names [$inst getName]]} {
+    dict lappend control_groups $source $item
+  } else {
+    dict lappend core_groups $source $item
   }
-  return $chains
 }
 
+# serpentine through points {name x y}, in columns as wide as sqrt(3 / density), which keeps the path short
+# for evenly spread points
+proc serpentine {points} {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set span_x [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - $x0)}]
+  set span_y [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set width [expr {max(1.0, sqrt(3.0 * $span_x * $span_y / [llength $points]))}]
+  set columns [expr {max(1, int(ceil($span_x / $width)))}]
+  set width [expr {$span_x / $columns}]
+  set keyed {}
+  foreach point $points {
+    lassign $point name x y
+    set column [expr {min($columns - 1, int(($x - $x0) / $width))}]
+    lappend keyed [list $name $column [expr {$column % 2 ? -$y : $y}]]
+  }
+  set sorted [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
+  return [lmap item $sorted { lindex $item 0 }]
+}
+
+# groups in serpentine order of their centres, each group whole
+proc group_order {groups} {
+  set centres {}
+  dict for {source items} $groups {
+    set size [llength $items]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / double($size)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 2 }]] / double($size)}]
+    lappend centres [list $source $x $y]
+  }
+  set flops {}
+  foreach source [serpentine $centres] {
+    lappend flops {*}[serpentine [dict get $groups $source]]
+  }
+  return $flops
+}
+
+set core_flops [group_order $core_groups]
+set control_flops [group_order $control_groups]
+puts "scan groups: [dict size $core_groups] core clock sources, [dict size $control_groups] control"
+
+# equal chains, the last with the control flops ahead of a lockup latch
+set size [expr {double([llength $core_flops] + [llength $control_flops]) / $scan_chains}]
 set chains {}
-if {$core_chains} { set chains [slice_chains $core_chain $core_chains] }
-if {$control_chains} { lappend chains {*}[slice_chains $control_chain $control_chains] }
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {round($chain * $size)}]
+  set last [expr {$chain == $scan_chains - 1 ? "end" : round(($chain + 1) * $size) - 1}]
+  lappend chains [lrange $core_flops $first $last]
+}
+
+# the latch is open while ctl_clk is low, so the control flops' data reaches the first core flop half a shift
+# cycle after it left, which covers the skew between the two trees
+set lockup "NULL"
+if {[llength $control_flops]} {
+  set last_control [lindex $control_flops end]
+  set lockup [odb::dbInst_create $block [[ord::get_db] findMaster $scan_lockup_cell] scan_lockup_latch]
+  [$lockup findITerm CLK] connect [[$last_control findITerm CLK] getNet]
+  $lockup setLocation [[$last_control getBBox] xMin] [[$last_control getBBox] yMin]
+  $lockup setPlacementStatus PLACED
+  lset chains end [concat $control_flops [list $lockup] [lindex $chains end]]
+}
 
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set delay_master [[ord::get_db] findMaster $scan_in_delay_cell]
@@ -75,7 +131,17 @@ foreach chain $chains {
     $delay setDoNotTouch 1
     set previous $output
   }
+  set changes 0
   foreach inst $chain {
+    if {$inst eq $lockup} {
+      [$inst findITerm D] connect $previous
+      set previous [odb::dbNet_create $block scan_lockup_net]
+      [$inst findITerm Q] connect $previous
+      continue
+    }
+    set source [clock_source [[$inst findITerm CLK] getNet]]
+    if {[info exists last_source] && $source ne $last_source} { incr changes }
+    set last_source $source
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
@@ -114,7 +180,8 @@ foreach chain $chains {
   $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round(0.5 * $dbu)}]
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
-  puts "scan chain $index: [llength $chain] flops"
+  puts "scan chain $index: [llength [lsearch -all -inline -not -exact $chain $lockup]] flops, $changes changes of clock source"
+  unset last_source
   incr index
 }
 

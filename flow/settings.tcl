@@ -41,11 +41,12 @@ set control_clock ctl_clk
 set scan_in_delay_cell HB4xp67_ASAP7_75t_L
 set scan_in_delay_stages 2
 set scan_out_buffer_cell BUFx2_ASAP7_75t_L
+set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 # spares: the gate mix of the Rev B changes in each cluster, with one scan flop on a clock leaf
 set spare_share 0.03
 set spare_vt L
-set spare_gates {OR2x2 3 OR3x1 2 OR4x1 2 OR5x1 1 INVx1 2 AND5x1 1 AND2x2 1 OA21x2 7 AO21x1 1}
+set spare_gates {OR2x2 2 OR3x1 2 OR4x1 2 OR5x1 1 AO22x1 2 AO222x2 9 NOR3x1 1 INVx1 2 AND5x1 1 AO21x1 1}
 set spare_flop SDFHx1
 set spare_tie TIELOx1
 set spare_clock clk

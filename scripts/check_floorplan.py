@@ -219,7 +219,7 @@ def main():
         if supply_layer not in design["supply_layers"].get(net, set()):
             faults.append(f"{net}: no block pin on {supply_layer}")
 
-    # scan: every scan flop on one chain, chains balanced by domain, outputs gated by scan_mode
+    # scan: every scan flop on one chain, chains balanced, a lockup latch where the clock changes, outputs gated by scan_mode
     pins_of = collections.defaultdict(dict)
     readers = collections.defaultdict(list)
     for net, connections in design["nets"].items():
@@ -282,28 +282,42 @@ def main():
     for index in range(int(number(settings, "scan_chains"))):
         net = pins_of["PIN"].get(f"scan_in[{index}]")
         chain = []
+        latches = []
         while True:
-            following = [inst for inst, pin in reached(net, ("SI",)) if inst in scan_flops]
-            if len(following) != 1 or following[0] in seen:
+            following = [(inst, pin) for inst, pin in reached(net, ("SI", "D")) if
+                         (pin == "SI" and inst in scan_flops) or (pin == "D" and masters.get(inst, "").startswith("DLL"))]
+            if len(following) != 1 or following[0][0] in seen:
                 break
-            chain.append(following[0])
-            seen.add(following[0])
-            net = pins_of[following[0]].get("QN")
+            inst, pin = following[0]
+            seen.add(inst)
+            if pin == "D":
+                latches.append((len(chain), clock_of(pins_of[inst].get("CLK"))))
+                net = pins_of[inst].get("Q")
+                continue
+            chain.append(inst)
+            net = pins_of[inst].get("QN")
         gate = [inst for inst, pin in reached(net, ("A", "B")) if masters.get(inst, "").startswith("AND2") and
                 to_port(pins_of[inst].get("Y"), f"scan_out[{index}]")]
         if not gate or not any(from_port(net, "scan_mode") for net in pins_of[gate[0]].values()):
             faults.append(f"scan chain {index}: does not end in a gate of scan_mode before scan_out[{index}]")
-        kinds = {clock_of(pins_of[inst].get("CLK")) == settings["control_clock"] for inst in chain}
-        if len(kinds) > 1:
-            faults.append(f"scan chain {index}: mixes control and core flops")
-        chains.append((index, len(chain), kinds == {True}))
-    print("scan chains: " + ", ".join(f"{index}:{length}{' control' if is_control else ''}" for index, length, is_control in chains))
+
+        # control flops may lead a chain, with a lockup latch on the control clock before the core flops
+        control = [clock_of(pins_of[inst].get("CLK")) == settings["control_clock"] for inst in chain]
+        switches = [position for position in range(1, len(chain)) if control[position] != control[position - 1]]
+        if any(control[position] for position in switches):
+            faults.append(f"scan chain {index}: core flops ahead of control flops")
+        elif switches and latches != [(switches[0], settings["control_clock"])]:
+            faults.append(f"scan chain {index}: no lockup latch on {settings['control_clock']} where the control flops end")
+        elif not switches and latches:
+            faults.append(f"scan chain {index}: a lockup latch where the clock does not change")
+        chains.append((index, len(chain), sum(control)))
+    print("scan chains: " + ", ".join(f"{index}:{length}" + (f" ({count} control)" if count else "")
+                                      for index, length, count in chains))
     if scan_flops - seen:
         faults.append(f"scan: {len(scan_flops - seen)} of {len(scan_flops)} scan flops on no chain")
-    for is_control in (False, True):
-        lengths = [length for _, length, kind in chains if kind == is_control]
-        if lengths and max(lengths) - min(lengths) > max(2, 0.02 * max(lengths)):
-            faults.append(f"scan: {'control' if is_control else 'core'} chains unbalanced, {min(lengths)} to {max(lengths)} flops")
+    lengths = [length for _, length, _ in chains]
+    if lengths and max(lengths) - min(lengths) > max(2, 0.02 * max(lengths)):
+        faults.append(f"scan: chains unbalanced, {min(lengths)} to {max(lengths)} flops")
 
     for fault in faults:
         print(f"FAULT {fault}")
