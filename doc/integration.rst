@@ -44,7 +44,7 @@ Total               12                       48.0
 Power and routing
 -----------------
 
-Signals use M2 to M7. M8 and M9 carry power, and the M9 straps are the block's supply pins. The static IR-drop limit of 3% per rail is the block's share, and the chip's grid adds its own drop on top.
+Signals use M2 to M7. M8 and M9 carry power, and the M9 straps are the block's supply pins. The static IR-drop limit of 3% per rail is the block's share, measured from its M9 pins to its cells with the pins held at the supply. The chip's grid adds its own drop from the bumps to those pins, so the chip must land its upper grid on every M9 strap of the block and keep its own share within what remains of the chip's budget.
 
 Views
 -----

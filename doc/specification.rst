@@ -246,7 +246,7 @@ func     0              0            0.943 ns and 1.886 ns
 shift    1              1            both 10 ns
 ======== ============== ============ ==========================================
 
-Scan is full scan with mux-D flops in eight balanced chains (``scan_in[7:0]`` to ``scan_out[7:0]``). Control-domain flops stand on chains of their own. Flops are replaced and stitched by location in the layout flow, so the RTL has the scan ports with ``scan_out`` tied low. The reset synchronizers stay off the chains and are bypassed by ``scan_mode``, and ``scan_out`` is gated by ``scan_mode``, so it is constant in function mode. Clock gates are integrated clock gating cells with their test enable on ``scan_en``, on the queue entries, buffer entries and wide pipeline registers.
+Scan is full scan with mux-D flops in eight balanced chains (``scan_in[7:0]`` to ``scan_out[7:0]``). Chain 7 starts with the control-domain flops and continues with core flops behind a lockup latch (DLLx1) on ``ctl_clk``, which is transparent while ``ctl_clk`` is low. Flops are replaced and stitched in the layout flow, so the RTL has the scan ports with ``scan_out`` tied low. The flops behind one clock gate, or on the ungated root, follow each other on a chain in location order, so that few shift paths cross between gated branches of the clock tree. The reset synchronizers stay off the chains and are bypassed by ``scan_mode``, and ``scan_out`` is gated by ``scan_mode``, so it is constant in function mode. Clock gates are integrated clock gating cells with their test enable on ``scan_en``, on the queue entries, buffer entries and wide pipeline registers.
 
 Protocol models
 ---------------
