@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at SS in function mode, with ideal clocks before the clock tree. Slack figures are in ps. A dash means the stage was not reached. The records below the table explain the runs that decided something.
+Each row is one run of the flow. Setup slack is at SS and hold at FF (at SS for runs that stopped before the clock tree), in function mode, in ps: sign-off's figures where the run reached sign-off, else the flow's own with ideal clocks. Overflow counts global-route tracks over the router's 25% reserve. A dash means the stage was not reached. The records below the table explain the runs that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +56,31 @@ Each row is one run of the flow at SS in function mode, with ideal clocks before
      - -
      - 36,255
      - 6,394
+   * - r1
+     - commit 94d4484, flow of 08ce6b4
+     - routed GDS, sign-off stopped before its last four checks (FAIL: hold, IR)
+     - not recorded
+     - 0
+     - -3.4
+     - 221
+     - 0
+     - 70,427 placed
+     - 10,015
+   * - r2
+     - commit c047593
+     - routed GDS, whole sign-off (FAIL: slew, IR)
+     - 27.4
+     - 0
+     - 9.7
+     - 178
+     - 0
+     - 57,575 placed
+     - 9,205
 
 Records
 -------
 
 * ``trial_netlist.rst``: the trial netlist from first synthesis to placement (runs t1 to t4).
+* ``first_full_pass.rst``: the first routed layouts and whole sign-off runs (r1 and r2).
+
+``signoff.csv`` holds the figures that run r2 recorded, which later sign-off runs are compared with.
