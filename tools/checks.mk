@@ -7,7 +7,10 @@ simulate = timeout $(CHECK_TIMEOUT) poppy sim -nospecify
 # the kit's cell models come in the R flavour only, so netlists are renamed to it on the way in
 CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v $(CELL_MODEL_DIR)/empty.v)
-design_list = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join($(1)))')
+# CHECK_DESIGN=design_revb.json checks Rev B's RTL
+CHECK_DESIGN ?= design.json
+RESET_XCHECK_RUN ?= reset_xcheck
+design_list = $(shell python3 -c 'import json; design = json.load(open("$(CHECK_DESIGN)")); print(" ".join($(1)))')
 MACRO_MODELS = $(call design_list,macro["model"] for macro in design["macros"])
 CHECK_RTL_FILES = $(call design_list,design["files"])
 CLOCK_GATE_CELL = $(CHECKS_DIR)/clock_gate_cell.v
@@ -61,7 +64,9 @@ test $$status -eq 0 && grep -q '^RESET XCHECK PASS' $(CHECKS_DIR)/$(2).log
 endef
 
 reset-xcheck: $(CLOCK_GATE_CELL)
-	@$(call reset_xcheck,$(CHECK_RTL_FILES),reset_xcheck)
+	@test -n "$(CHECK_RTL_FILES)" || { echo "reset xcheck: no RTL files in $(CHECK_DESIGN)"; exit 1; }
+	@for file in $(CHECK_RTL_FILES); do test -f $$file || { echo "reset xcheck: no file $$file"; exit 1; }; done
+	@$(call reset_xcheck,$(CHECK_RTL_FILES),$(RESET_XCHECK_RUN))
 
 # a reset synchronizer without its asynchronous reset leaves the outputs unknown
 reset-xcheck-selftest: $(CLOCK_GATE_CELL)
