@@ -214,6 +214,7 @@ REVB_CHECKS := "python3 scripts/slvt_share.py $(REVB_FINAL).def" \
   "python3 scripts/check_floorplan.py $(REVB_FINAL).def" \
   "python3 scripts/spare_share.py $(REVB_FINAL).def" \
   "$(MAKE) --no-print-directory scan-shift NETLIST=$(REVB_FINAL).v" \
+  "$(MAKE) --no-print-directory reset-xcheck CHECK_DESIGN=design_revb.json RESET_XCHECK_RUN=reset_xcheck_revb" \
   "$(MAKE) --no-print-directory compare-layers A=$(FINAL).gds B=$(REVB_FINAL).gds" \
   "$(MAKE) --no-print-directory compare-layers-selftest"
 

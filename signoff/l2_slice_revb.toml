@@ -14,6 +14,22 @@ gds = "build/l2_slice_revb/final/l2_slice.gds"
 start = "build/l2_slice/final/l2_slice.def"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V0", "M1"]
+# The nets of the ECO's report (build/l2_slice_revb/revb.rpt): its new nets, the kept nets and spare tie nets that it
+# reconnects, the old net of the overlap register's next-state pin, and seven nets whose landings the router shifted.
+except = [
+  "revb_*",
+  "access_qualify", "allocate", "full_cap", "walk_busy",
+  "policy[0]", "policy[1]", "policy[2]", "policy[3]", "policy[4]", "policy[5]", "policy[6]", "policy[7]",
+  "policy_next[0]", "policy_next[1]", "policy_next[2]", "policy_next[3]",
+  "policy_next[4]", "policy_next[5]", "policy_next[6]", "policy_next[7]",
+  "victim_onehot[0]", "victim_onehot[1]", "victim_onehot[2]", "victim_onehot[3]",
+  "victim_onehot[4]", "victim_onehot[5]", "victim_onehot[6]", "victim_onehot[7]",
+  "u_victim_select.victim_marked", "u_victim_select.walk_request",
+  "spare_38_low", "spare_63_low", "spare_64_low",
+  "_07710_",
+  "_03292_", "_04417_", "_04659_", "_05632_", "u_tag_pipe._03291_", "u_tag_pipe._03292_", "u_tag_pipe._03452_",
+]
+reason = "Each excepted change is a V1 via (VIA12) that the metal ECO adds, removes or shifts where a rerouted net lands on a cell's M1 pin: ASAP7's cells have their pins on M1, so every new connection to a spare lands through V1. The via's M1 pad lies inside the pin, the ECO draws no M1 wire (it routes on M2 to M7), and the layer comparison of the two GDS finds M1 and every layer below it unchanged. Every other net's wires and vias on V0 and M1 stay checked."
 
 [[mode]]
 name = "func"
