@@ -7,7 +7,10 @@ REVB_NET_MAP :=
 
 .PHONY: revb
 
-# Rev A's database is taken as it stands, so no rule here builds it again and a missing one stops the target
+# Rev A's database is taken as it stands, so no rule here builds it again and a missing one stops the target.
+# The rules stand only where BUILD is Rev A's: the synthesis of the Rev B RTL runs with BUILD=$(REVB_BUILD),
+# where the Makefile's own final rules would name the same files.
+ifneq ($(BUILD),$(REVB_BUILD))
 $(REVB_BUILD)/revb.hash: $(REVB_START) FORCE
 	@$(stamp) $@ -s "$(REVB_NET_MAP)" $< $(corner_common) flow/eco_revb.tcl $(REVB_NET_MAP)
 
@@ -20,3 +23,4 @@ $(REVB_FINAL).gds: $(REVB_FINAL).def scripts/merge_gds.py
 	  --lef $(LEFS) --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' > $(REVB_BUILD)/gds.log 2>&1 || (cat $(REVB_BUILD)/gds.log; exit 1)
 
 revb: $(REVB_FINAL).gds
+endif
