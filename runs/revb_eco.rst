@@ -40,4 +40,38 @@ Each change is a V1 via (VIA12) added or removed where a rerouted net lands on a
   compared 14 layers through M1 and 7 cell layers in 61.9 s
   LAYERS MATCH
 
-The item is listed in ``signoff/pending`` as a tool row, and the layer comparison stands in for it. A Rev A layout whose spare pins all carry a V1 via and an M2 stub before the ECO would leave the check nothing to count; that was not tried.
+That run listed the item in ``signoff/pending`` as a tool row, with the layer comparison standing in for it.
+
+The frozen M1 item, read again
+------------------------------
+
+Signoff 1.6d was run again on the same two layouts with ``--only frozen`` (commit 004ca20's configuration) and gave the same 60 changes. A count of the V1 vias of each net in the two DEF files (a throw-away script, not committed) found exactly 60 nets whose set of V1 via positions differs, and the five the check prints are the first five of them by name. So the check compares V1 landings net by net: a via that a net gains, loses, or moves to another access point of the same pin counts as a change of that net on M1.
+
+The 60 nets fall into four groups:
+
+============================================ ===== ==========================================================
+Group                                        Nets  Why their V1 landings change
+============================================ ===== ==========================================================
+New nets of the patch (``revb_*``)           19    Each lands on its spare's output pin and on its loads
+Kept nets that the patch reconnects          30    ``policy[0..7]``, ``victim_onehot[0..7]``,
+                                                   ``policy_next[0..7]``, ``allocate``, ``access_qualify``,
+                                                   ``full_cap``, ``walk_busy``, ``victim_marked``,
+                                                   ``walk_request``: they gain landings on spare inputs
+                                                   (``policy_next`` also hands its loads to the patch), and
+                                                   the router redraws their other landings
+Spare tie nets                               3     ``spare_38_low``, ``spare_63_low``, ``spare_64_low`` lose
+                                                   the landings on the inputs that the patch takes
+Old net of the overlap register's next state 1     ``_07710_`` loses the pin that ``revb_overlap_set`` takes
+Nets that the router moved aside             7     ``_03292_``, ``_04417_``, ``_04659_``, ``_05632_`` and
+                                                   three in ``u_tag_pipe``: the landing moved to another
+                                                   access point of the same pin
+============================================ ===== ==========================================================
+
+ASAP7's cells have every pin on M1, so any connection that a metal ECO makes to a spare lands through a V1 via, and the first three groups cannot be avoided by any layout of Rev A: even a spare pin that carried a V1 via and an M2 stub beforehand changes its net in the patch. Each such via's M1 pad lies inside the pin, the ECO draws no M1 wire (its nets route on M2 to M7), and the layer comparison finds M1 and every layer below it unchanged.
+
+The configuration of Rev B now lists these 60 nets under ``frozen.except``, with that reason (``signoff/l2_slice_revb.toml``), and the tool row is gone from ``signoff/pending``. Every other net's wires and vias on V0 and M1 stay under the check, as do placement, base layers, pins, pin order and outline; the layer comparison of the two GDS stays in ``make signoff`` beside it. ``signoff run signoff/l2_slice_revb.toml --only frozen`` then gave::
+
+  PASS  frozen       8 of 8 items passed, 94 s
+          note: layer/M1: frozen.except allows 60 changes
+
+The exception is by name, so it holds only for this ECO on this layout: another run of the router that moved other nets aside would fail the check until the list was read again.
