@@ -43,4 +43,4 @@ How that item was read again, and closed by an exception list with its reason, i
 Hand-off views of the release build
 -----------------------------------
 
-In the same folder, after a pull to commit bd522dd (documents and make's Rev B rules only), ``make revb revb-synth`` found every stage up to date, and ``make handoff handoff-check THREADS=8`` built the views of both revisions in 33 seconds (each corner's parasitics and timing model in a session of its own) and passed its check: FF clock-to-output at most 334.74 ps and SS at least 504.03 ps (Rev A) and 504.32 ps (Rev B), minimum periods of ``clk`` 903.9 ps at SS and 651.0 ps at FF, 1,353 signal pins in the pin order, 12 macros and 48.0 mW in the SRAM power estimates.
+In the same folder, after a pull to commit bd522dd (documents and make's Rev B rules only), ``make revb revb-synth`` found every stage up to date, and ``make handoff handoff-check THREADS=8`` built the views of both revisions in 33 seconds (each corner's parasitics and timing model in a session of its own) and passed its check: FF clock-to-output at most 334.74 ps and SS at least 504.03 ps (Rev A) and 504.32 ps (Rev B), minimum periods of ``clk`` 903.9 ps at SS in both, and 629.4 ps (Rev A) and 651.0 ps (Rev B) at FF, as the integration notes give, 1,353 signal pins in the pin order, 12 macros and 48.0 mW in the SRAM power estimates.
