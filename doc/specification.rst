@@ -88,7 +88,7 @@ Set-state loop
 
 At T the operation combines the tag word, the sector states, the use order and the marks of its set, decides hit or miss and the victim, and writes the new sector state and policy state into the register files at edge 2. The register files have separate read and write ports, but a read and a write of the same set at the same edge return the old word, so the new state is also held in a forward register. An operation at T whose set equals that of the operation at T one cycle earlier takes the forwarded state in place of its read. Only the immediately preceding operation can be unseen by a read, so one forward register is enough.
 
-This loop (state read or forward, tag hit vector, victim and update, forward register and register file write data) is the one single-cycle loop of the design. It must keep at least 120 ps of setup slack at SS in Rev A, because the Rev B cap rule is added inside it. The patch adds three spare gates after ``allocate`` and ``victim_marked`` (``demote`` on an AND5x1 with a fanout of nine, ``demote_n`` on an INVx1 with a fanout of eight, and the way's AO222x2), about 190 ps at SS in place of the 120 ps of Rev A's own last levels, and its spares lie within 10 um of the nets they join, so the wires add under 3 ps. On routed layouts the patch took 64 and 83 ps from the loop. The limit keeps about 40 ps beyond that for the spares that Rev A's final layout offers. The loop's copies of the tag address (one for each pair of ways) and the write clocks of the register files on the register tree exist for this margin.
+This loop (state read or forward, tag hit vector, victim and update, forward register and register file write data) is the one single-cycle loop of the design. It must keep at least 120 ps of setup slack at SS in Rev A, because the Rev B cap rule is added inside it. The patch adds three spare gates after ``allocate`` and ``victim_marked`` (``demote`` on an AND5x1 with a fanout of nine, ``demote_n`` on an INVx1 with a fanout of eight, and the way's AO222x2), about 190 ps at SS in place of the 120 ps of Rev A's own last levels, and its spares lie within 10 um of the nets they join, so the wires add under 3 ps. Trial ECOs on two earlier layouts took 64 and 83 ps from the loop, and the limit was set about 40 ps above them for the spares that Rev A's final layout would offer. On the final layout of release 1.0 the patch took 130 ps by the ECO stage's own timing (161.7 to 31.8 ps) and 109.5 ps in sign-off (161.7 to 52.2 ps), because its latest input there was ``full_cap``, which Rev A's repairs had no reason to hurry. The cost therefore exceeded the limit by the ECO stage's timing and came within 10.5 ps of it in sign-off. Rev B met timing only because Rev A's loop kept 41.7 ps more than the limit. The limit is not a bound on the patch's cost, and it stands for the 1.06 GHz die only because that die is released with this margin. The 1.15 GHz die sets its limit from the patch's cost measured on its own layout (see Speed grade 1.15 GHz). The loop's copies of the tag address (one for each pair of ways) and the write clocks of the register files on the register tree exist for this margin.
 
 Tag writes
 ~~~~~~~~~~

@@ -118,4 +118,4 @@ Clock skew                       43.5 ps            35.5 ps
 Not checked here
 ----------------
 
-The drop map of the elbow before and after was not drawn; the figures above come from sign-off's voltage files. The loop's spread between layouts of one flow was not reduced by bounding the set-state logic, which was not tried.
+The drop maps of the elbow above were drawn from sign-off's voltage files of r2 and r3, and no map of the whole die was drawn. The loop's spread between layouts of one flow was not reduced by bounding the set-state logic, which was not tried.
