@@ -1,5 +1,5 @@
 CHECKS_DIR := build/checks
-NETLIST ?= build/l2_slice/final/l2_slice.v
+NETLIST ?= build/$(LEVEL)/final/$(DESIGN).v
 CHECK_TIMEOUT ?= 300
 
 simulate = timeout $(CHECK_TIMEOUT) poppy sim -nospecify
@@ -7,8 +7,8 @@ simulate = timeout $(CHECK_TIMEOUT) poppy sim -nospecify
 # the kit's cell models come in the R flavour only, so netlists are renamed to it on the way in
 CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v $(CELL_MODEL_DIR)/empty.v)
-# CHECK_DESIGN=design_revb.json checks Rev B's RTL
-CHECK_DESIGN ?= design.json
+# CHECK_DESIGN=$(REVB_JSON) checks Rev B's RTL
+CHECK_DESIGN ?= $(DESIGN_JSON)
 RESET_XCHECK_RUN ?= reset_xcheck
 design_list = $(shell python3 -c 'import json; design = json.load(open("$(CHECK_DESIGN)")); print(" ".join($(1)))')
 MACRO_MODELS = $(call design_list,macro["model"] for macro in design["macros"])
@@ -78,8 +78,10 @@ reset-xcheck-selftest: $(CLOCK_GATE_CELL)
 
 # set-state loop margin on the routed layout; it must fail under a limit that no layout meets, and without a layout
 .PHONY: loop-check loop-check-selftest
+# LOOP_LIMIT (ps) replaces the limit of flow/settings.tcl, as a die's DIE_LOOP_LIMIT does
 loop-check:
-	@$(layout) flow/loop_check.tcl > $(BUILD)/loop_check.log 2>&1; status=$$?; \
+	@$(if $(LOOP_LIMIT),LOOP_LIMIT=$(LOOP_LIMIT),$(if $(DIE_LOOP_LIMIT),LOOP_LIMIT=$(DIE_LOOP_LIMIT))) \
+	$(layout) flow/loop_check.tcl > $(BUILD)/loop_check.log 2>&1; status=$$?; \
 	grep -E '^loop|SET-STATE LOOP|Error' $(BUILD)/loop_check.log; \
 	test $$status -eq 0 && grep -q '^SET-STATE LOOP PASS' $(BUILD)/loop_check.log
 

@@ -13,7 +13,7 @@ export CTS_ARGS := -max_skew 30
 export DETAILED_ROUTE_ARGS := -droute_time_limit 5400
 
 # the checker refuses paths through the build link and inputs in its own folder
-EQUIVALENCE_DIR = $(realpath build)/$(DESIGN)/equivalence
+EQUIVALENCE_DIR = $(realpath build)/$(LEVEL)/equivalence
 comma := ,
 empty :=
 space := $(empty) $(empty)
