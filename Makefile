@@ -1,18 +1,35 @@
+# the top module, and the sign-off level that is built: l2_slice is the 1.06 GHz die of release 1.0, l2_slice_fast
+# the 1.15 GHz die, a new layout of the same RTL, outline and pins
 DESIGN := l2_slice
-BUILD := build/$(DESIGN)
+LEVEL ?= l2_slice
+LEVELS := l2_slice l2_slice_fast
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is one of $(LEVELS), not $(LEVEL))
+endif
+BUILD := build/$(LEVEL)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
-# sources from design.json, less the macros' simulation models, or from a list given as RTL_LIST
+# each level's design file (its RTL and clocks) and its Rev B's
+DESIGN_JSON := $(if $(filter l2_slice,$(LEVEL)),design.json,design_fast.json)
+REVB_JSON := $(if $(filter l2_slice,$(LEVEL)),design_revb.json,design_fast_revb.json)
+
+# sources from the level's design file, less the macros' simulation models, or from a list given as RTL_LIST
 ifeq ($(RTL_LIST),)
-RTL_LIST := design.json
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/models/")))')
+RTL_LIST := $(DESIGN_JSON)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN_JSON)"))["files"] if not f.startswith("rtl/models/")))')
 else
 RTL_FILES := $(foreach file,$(shell sed -e 's/[#].*//' -e '/^\s*$$/d' $(RTL_LIST)),$(if $(filter /%,$(file)),$(file),$(dir $(RTL_LIST))$(file)))
 endif
-SDC_FUNC := flow/$(DESIGN).func.sdc
+# each die's function-mode constraints carry its grade's clocks and port budgets; shift mode is the same on both
+SDC_FUNC := flow/$(LEVEL).func.sdc
 SDC_SHIFT := flow/$(DESIGN).shift.sdc
+# the layout settings where a die differs from flow/settings.tcl, whose values are the 1.06 GHz die's
+DIE_SETTINGS := $(wildcard flow/$(LEVEL).settings.tcl)
+# the fast die's set-state loop limit (ps): the Rev B patch's cost on its final layout (69.0) plus the spread of
+# that cost between its layouts (31.6); the 1.06 GHz die keeps the limit of flow/settings.tcl
+DIE_LOOP_LIMIT := $(if $(filter l2_slice_fast,$(LEVEL)),101.0)
 KEEP_NETS := flow/$(DESIGN).keep_nets
 # modules whose cells the floorplan puts in regions
 KEEP_MODULES := way_channel
@@ -46,14 +63,14 @@ include eco/revb.mk
 include flow/handoff.mk
 include eco/layout.mk
 
-export DESIGN BUILD PLATFORM_DIR THREADS RTL_FILES SDC_FUNC SDC_SHIFT KEEP_NETS KEEP_MODULES DONT_USE_CELLS LEFS
+export DESIGN LEVEL BUILD PLATFORM_DIR THREADS RTL_FILES SDC_FUNC SDC_SHIFT KEEP_NETS KEEP_MODULES DONT_USE_CELLS LEFS DIE_SETTINGS
 export SYNTH_LIBS := $(SLOW_LIBS)
 export SLOW_LIBS FAST_LIBS
 export SYNTH_DIR := $(BUILD)/synth
 
 stamp = scripts/content_hash
-flow_common := flow/settings.tcl flow/load.tcl $(SDC_FUNC)
-corner_common := flow/settings.tcl flow/load_corners.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/report.tcl flow/loop_margin.tcl $(SDC_FUNC)
+flow_common := flow/settings.tcl $(DIE_SETTINGS) flow/load.tcl $(SDC_FUNC)
+corner_common := flow/settings.tcl $(DIE_SETTINGS) flow/load_corners.tcl flow/clock_arrival.tcl flow/clock_report.tcl flow/report.tcl flow/loop_margin.tcl $(SDC_FUNC)
 
 # the macros have no layout of their own, so they stay black boxes in the GDS
 GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -62,7 +79,7 @@ FINAL := $(BUILD)/final/$(DESIGN)
 
 .PHONY: all synth floorplan pdn global_place place cts global_route detail_route repair_route final gds route picture cells slvt \
   ci_checks check_floorplan check_place equivalence early ci-function ci-flow ci-equivalence ci-early ci-floorplan \
-  signoff ci ci-scan ci-reset model bench clean FORCE
+  signoff signoff-level ci ci-scan ci-reset ci-fast-function ci-fast-early model bench clean FORCE
 all: route
 
 # synthesis
@@ -175,7 +192,7 @@ equivalence: $(BUILD)/global_place.odb
 	$(call equivalence,$(BUILD)/global_place.v)
 
 early: $(BUILD)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/ci/signoff_early
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def --out build/ci/$(LEVEL)/signoff_early
 
 check_floorplan: $(BUILD)/global_place.odb
 	python3 scripts/check_floorplan.py --global $(BUILD)/global_place.def
@@ -185,7 +202,7 @@ check_place: $(BUILD)/place.odb
 
 # targets of the continuous integration
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out build/ci/$(LEVEL)/signoff_function
 
 ci-flow: ci_checks check_floorplan
 
@@ -207,28 +224,36 @@ OWN_CHECKS := "python3 scripts/slvt_share.py $(FINAL).def" \
   "python3 scripts/check_floorplan.py $(FINAL).def" \
   "python3 scripts/spare_share.py $(FINAL).def" \
   "$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL).v" \
-  "$(MAKE) --no-print-directory reset-xcheck" \
+  "$(MAKE) --no-print-directory reset-xcheck CHECK_DESIGN=$(DESIGN_JSON) RESET_XCHECK_RUN=reset_xcheck_$(LEVEL)" \
   "$(MAKE) --no-print-directory loop-check" \
   "$(MAKE) --no-print-directory loop-check-selftest"
 REVB_CHECKS := "python3 scripts/slvt_share.py $(REVB_FINAL).def" \
   "python3 scripts/check_floorplan.py $(REVB_FINAL).def" \
   "python3 scripts/spare_share.py $(REVB_FINAL).def" \
   "$(MAKE) --no-print-directory scan-shift NETLIST=$(REVB_FINAL).v" \
-  "$(MAKE) --no-print-directory reset-xcheck CHECK_DESIGN=design_revb.json RESET_XCHECK_RUN=reset_xcheck_revb" \
+  "$(MAKE) --no-print-directory reset-xcheck CHECK_DESIGN=$(REVB_JSON) RESET_XCHECK_RUN=reset_xcheck_$(LEVEL)_revb" \
   "$(MAKE) --no-print-directory compare-layers A=$(FINAL).gds B=$(REVB_FINAL).gds" \
   "$(MAKE) --no-print-directory compare-layers-selftest"
 
 # SIGNOFF_ARGS=--release applies the release bars, under which an open item fails
 SIGNOFF_ARGS ?=
 
-signoff: route revb revb-synth
+# both dies, each with both revisions; a die's failure does not stop the other's run
+signoff:
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || failed="$$failed signoff"; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff-level: route revb revb-synth
+	@failed=""; \
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  $$check || failed="$$failed [$$check]"; \
 	done; \
-	signoff run signoff/$(DESIGN)_revb.toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_revb || failed="$$failed signoff-revb"; \
+	signoff run signoff/$(LEVEL)_revb.toml $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL)_revb || failed="$$failed signoff-revb"; \
 	for check in $(REVB_CHECKS); do \
 	  echo "== $$check"; \
 	  $$check || failed="$$failed [$$check]"; \
@@ -236,7 +261,14 @@ signoff: route revb revb-synth
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # the test command: every step runs, and the last line counts them
-CI_STEPS := ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-scan ci-reset
+CI_STEPS := ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-scan ci-reset ci-fast-function ci-fast-early
+
+# the 1.15 GHz die: its function checks at 870 ps, and its flow to placement with the early sign-off
+ci-fast-function:
+	$(MAKE) --no-print-directory ci-function LEVEL=l2_slice_fast
+
+ci-fast-early:
+	$(MAKE) --no-print-directory ci-flow ci-early LEVEL=l2_slice_fast
 
 # chains are stitched at global placement, so the scan check runs on that netlist
 ci-scan: $(BUILD)/global_place.odb
@@ -263,7 +295,7 @@ model:
 	$(MAKE) -C model
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only design,bench --out build/bench
+	signoff run signoff/$(LEVEL).toml --only design,bench --out build/bench/$(LEVEL)
 
 clean:
 	rm -rf $(BUILD)

@@ -1,5 +1,5 @@
 # Rev B, from the spare gates of Rev A's routed database, rewired in metal
-REVB_BUILD := build/$(DESIGN)_revb
+REVB_BUILD := build/$(LEVEL)_revb
 REVB_START := $(BUILD)/final/$(DESIGN).odb
 REVB_FINAL := $(REVB_BUILD)/final/$(DESIGN)
 # kept nets that the layout renamed, as lines of a kept name and a database net

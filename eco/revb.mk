@@ -26,12 +26,12 @@ $(REVB_DIR)/patch.log: $(REVB_DIR)/rtl.hash
 FORCE:
 
 # the Rev B netlist that the patched layout is proved against
-REVB_BUILD := build/l2_slice_revb
+REVB_BUILD := build/$(LEVEL)_revb
 REVB_LIST := $(REVB_DIR)/rtl.list
 
 .PHONY: revb-synth
-$(REVB_LIST): $(REVB_DIR)/patch.log design.json
-	python3 -c 'import json; print("\n".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/models/")))' > $@
+$(REVB_LIST): $(REVB_DIR)/patch.log $(DESIGN_JSON)
+	python3 -c 'import json; print("\n".join(f for f in json.load(open("$(DESIGN_JSON)"))["files"] if not f.startswith("rtl/models/")))' > $@
 
 revb-synth: $(REVB_LIST)
 	$(MAKE) --no-print-directory synth RTL_LIST=$(REVB_LIST) BUILD=$(REVB_BUILD)

@@ -15,8 +15,10 @@ foreach net [$block getNets] {
 }
 
 # gate lists, each gate as {cell output inputs} with the old loads that its output takes over, given as
-# {loads NET} or {next_state REGISTER NET}. The latest inputs (victim_unmarked, demote_n) sit on the pins that are
-# quickest at SS, which gained 4.5 ps on the loop over the pins in order.
+# {loads NET} or {next_state REGISTER NET}; a kept name REGISTER/QN is the net on that register's QN pin.
+# A die's settings may give lists of its own (revb_cap_rule, revb_overlap_flag). In the lists below the latest
+# inputs (victim_unmarked, demote_n) sit on the pins that are quickest at SS, which gained 4.5 ps on the loop over
+# the pins in order.
 set max_gates 30
 set cap_rule {
   {OR2x2 revb_below_2 {A policy[0] B policy[1]}}
@@ -42,6 +44,8 @@ lappend cap_rule {INVx1 revb_demote_n {A revb_demote}}
 set overlap_flag {
   {AO21x1 revb_overlap_set {A1 walk_request A2 walk_busy B overlap_q} {next_state overlap_q overlap_q}}
 }
+if {[info exists revb_cap_rule]} { set cap_rule $revb_cap_rule }
+if {[info exists revb_overlap_flag]} { set overlap_flag $revb_overlap_flag }
 set changes [list cap_rule $cap_rule overlap_flag $overlap_flag]
 
 dict for {change gates} $changes {
@@ -108,6 +112,14 @@ set missing {}
 set mapped {}
 proc kept_net {name} {
   global nets_by_name net_map missing mapped
+  if {[regexp {^(.*)/QN$} $name -> register_name]} {
+    set register [register_named $register_name]
+    if {$register eq "NULL" || [$register findITerm QN] eq "NULL" || [[$register findITerm QN] getNet] eq "NULL"} {
+      lappend missing $name
+      return NULL
+    }
+    return [[$register findITerm QN] getNet]
+  }
   if {[dict exists $net_map $name]} {
     set target [dict get $net_map $name]
     if {![dict exists $nets_by_name $target]} { error "revb: $name is mapped to $target, which is not in the database" }
@@ -137,7 +149,7 @@ proc next_state_pin {register net} {
     foreach input [$inst getITerms] {
       if {[$input isInputSignal] && [$input getNet] eq $net} { return $input }
     }
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} break
     set iterm [$inst findITerm A]
   }
   error "revb: no gate on the D pin of $register takes [$net getName]"
@@ -202,7 +214,7 @@ set report_lines {}
 dict for {change gates} $changes {
   foreach gate $gates {
     lassign $gate cell output inputs takeover
-    set master ${cell}_ASAP7_75t_$spare_vt
+    set master ${cell}_ASAP7_75t_$spare_gate_vt
     set points {}
     foreach name [lsort -unique [concat [dict values $inputs] $output]] {
       set xs {}
@@ -355,6 +367,7 @@ foreach channel [list stdout $report] {
   if {[llength $mapped]} { puts $channel "nets named by map: [join $mapped {, }]" }
   puts $channel [format "nets rerouted %d, router violations %d, unrouted %d, edit and route %.0f s" \
     [dict size $touched] $violations [llength $unrouted] $route_seconds]
+  puts $channel "nets rerouted: [join [lsort [dict keys $touched]] { }]"
   puts $channel "other nets whose wires the router moved: [llength $neighbours] [join $neighbours { }]"
 }
 close $report

@@ -73,6 +73,7 @@ set core_width [expr {($l_area + $notch_width * $arm_height) / $core_height}]
 set derived_width $core_width
 if {$core_width < $min_core_width} { set core_width $min_core_width }
 set core_width [snap $core_width $site_width up]
+if {$fixed_core_width ne ""} { set core_width $fixed_core_width }
 
 set m $core_margin
 set die_width [expr {$core_width + 2 * $m}]

@@ -11,6 +11,8 @@ foreach bit {0 1 2 3 4 5 6 7} {
 
 # the set-state loop keeps this much setup slack at SS (ps) for the Rev B cap rule; its ends
 set set_state_loop_limit 120.0
+# the margin that the repairs keep on the loop for the patch (ps)
+set set_state_loop_margin 120.0
 set set_state_loop_ends {u_tag_pipe.u_policy_state.u_macro/wdata_in* u_tag_pipe.u_sector_state.u_macro/wdata_in*
   u_tag_pipe.forward_policy*/D u_tag_pipe.forward_sector*/D}
 # the constraints' setup uncertainty (ps), which the loop's margin adds to in the repairs
@@ -30,6 +32,8 @@ set arm_rows 333
 set notch_width 184.896
 # narrower than this, the arm has no room left for the request queue west of the register files
 set min_core_width 296.0
+# a die that must keep another die's outline gives its core width here; empty, the width follows the cell area
+set fixed_core_width ""
 set channel_width 30.0
 set fill_band 12.0
 # the tag macro and register files stand this far above the notch's level, so that the wires from the west
@@ -66,6 +70,7 @@ set scan_lockup_cell DLLx1_ASAP7_75t_L
 # spares: the gate mix of the Rev B changes in each cluster, with one scan flop on a clock leaf
 set spare_share 0.03
 set spare_vt L
+set spare_gate_vt L
 set spare_gates {OR2x2 2 OR3x1 2 OR4x1 2 OR5x1 1 AO22x1 2 AO222x2 9 NOR3x1 1 INVx1 2 AND5x1 1 AO21x1 1}
 set spare_flop SDFHx1
 set spare_tie TIELOx1
@@ -134,3 +139,8 @@ set congestion_iterations 50
 set decap_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set route_iterations 64
+
+# a die's own values where it differs from the ones above, which are the 1.06 GHz die's (DIE_SETTINGS from make)
+if {[info exists ::env(DIE_SETTINGS)] && $::env(DIE_SETTINGS) ne ""} {
+  source $::env(DIE_SETTINGS)
+}

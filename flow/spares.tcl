@@ -2,8 +2,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc master_of {name} {
-  set master [[ord::get_db] findMaster ${name}_ASAP7_75t_$::spare_vt]
+proc master_of {name {vt ""}} {
+  if {$vt eq ""} { set vt $::spare_vt }
+  set master [[ord::get_db] findMaster ${name}_ASAP7_75t_$vt]
   if {$master eq "NULL"} { error "spares: no cell $name" }
   return $master
 }
@@ -36,7 +37,7 @@ foreach inst [$block getInsts] {
 set cluster_gates {}
 set cluster_area 0.0
 foreach {name count} $spare_gates {
-  for {set i 0} {$i < $count} {incr i} { lappend cluster_gates [master_of $name] }
+  for {set i 0} {$i < $count} {incr i} { lappend cluster_gates [master_of $name $spare_gate_vt] }
 }
 set flop_master [master_of $spare_flop]
 set tie_master [master_of $spare_tie]

@@ -267,14 +267,16 @@ def main():
                     return True
         return False
 
-    def from_port(net, port, depth=0):
-        # whether a net comes from a port, back through the buffers that repair put on it
+    def from_port(net, port, depth=0, inverted=False):
+        # whether a net carries a port's value, back through the buffers and inverter pairs that repair put on it
         for inst, pin in design["nets"].get(net, []):
             if inst == "PIN":
-                if pin == port:
+                if pin == port and not inverted:
                     return True
             elif depth < 16 and pin == "Y" and masters.get(inst, "").startswith(("BUF", "HB")):
-                return from_port(pins_of[inst].get("A"), port, depth + 1)
+                return from_port(pins_of[inst].get("A"), port, depth + 1, inverted)
+            elif depth < 16 and pin == "Y" and masters.get(inst, "").startswith("INV"):
+                return from_port(pins_of[inst].get("A"), port, depth + 1, not inverted)
         return False
 
     chains = []
