@@ -1,0 +1,101 @@
+# Rev B of the 1.15 GHz die, a metal-only change of its Rev A
+include = "signoff/l2_slice_fast.limits.toml"
+design = "design_fast_revb.json"
+
+# ctl_clk is clk divided by two outside the block, with rising edges aligned
+related_clocks = [["clk", "ctl_clk"]]
+
+# Rev B is a metal-only change of Rev A's routed layout, proved against its own synthesized RTL
+[files]
+synth = "build/l2_slice_fast_revb/synth/l2_slice.v"
+def = "build/l2_slice_fast_revb/final/l2_slice.def"
+gds = "build/l2_slice_fast_revb/final/l2_slice.gds"
+
+[frozen]
+start = "build/l2_slice_fast/final/l2_slice.def"
+keep = ["placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "M1"]
+# made by scripts/frozen_except.py from the ECO's report (build/l2_slice_fast_revb/revb.rpt), with
+# --changed _03742_ _05587_ --unchanged _05590_ policy[2] policy_next[6] u_data_path._4333_ from the frozen check
+except = [
+  "revb_*",
+  "_03735_", "_03742_", "_05575_", "_05587_", "access_qualify", "allocate", "full_cap", "policy[0]", "policy[1]",
+  "policy[3]", "policy[4]", "policy[5]", "policy[6]", "policy[7]", "policy_next[0]", "policy_next[1]",
+  "policy_next[2]", "policy_next[3]", "policy_next[4]", "policy_next[5]", "policy_next[7]", "spare_38_low",
+  "spare_65_low", "spare_66_low", "u_ctl_regs._0217_", "u_victim_select.victim_marked",
+  "u_victim_select.walk_request", "victim_onehot[0]", "victim_onehot[1]", "victim_onehot[2]", "victim_onehot[3]",
+  "victim_onehot[4]", "victim_onehot[5]", "victim_onehot[6]", "victim_onehot[7]", "walk_busy",
+]
+reason = "Each excepted change is a V1 via (VIA12) that the metal ECO adds, removes or shifts where a rerouted net lands on a cell's M1 pin: ASAP7's cells have their pins on M1, so every new connection to a spare lands through V1. The via's M1 pad lies inside the pin, the ECO draws no M1 wire (it routes on M2 to M7), and the layer comparison of the two GDS finds M1 and every layer below it unchanged. Every other net's wires and vias on V0 and M1 stay checked."
+
+[[mode]]
+name = "func"
+sdc = ["flow/l2_slice_fast.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/l2_slice.shift.sdc"]
+
+# own models where the kit's view has none or other ports
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by location after the floorplan"
+
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_core_reset_ctl.first_stage", "u_core_reset_ctl.second_stage"]
+modes = ["func"]
+reason = "the core reset asserts at once and is released through a two-stage synchronizer on each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_ctl_reset.first_stage", "u_ctl_reset.second_stage"]
+modes = ["func"]
+reason = "the control reset asserts at once and is released through a two-stage synchronizer on ctl_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["ctl_rst_n", "rst_n"]
+reason = "each domain's synchronized reset also holds logic of the other domain (event strobes, the injection cancel, the control port's acceptance); its release is timed because the clocks are synchronous, and its assertion only clears or holds state, as in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, and shift mode holds both resets inactive"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every control-port response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "xbar_req_addr[0]", "xbar_req_addr[1]", "xbar_req_addr[2]", "xbar_req_addr[3]", "xbar_req_addr[4]"]
+reason = "register addresses are word aligned, no register field uses write data bits 30:28, and a request covers a whole sector, so the byte address bits 4:0 are not used"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "the lockup latch of scan chain 7 passes the last control flop's bit to the core flops while ctl_clk is low, which gives the hand-off half a shift cycle of hold"
