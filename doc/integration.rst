@@ -12,34 +12,51 @@ Clocks and resets
 
 The miss controller must take miss and evict entries without waiting for a fill to be accepted, and the crossbar must take responses without waiting for a new request to be accepted. Otherwise the two can deadlock.
 
+Speed grades
+------------
+
+The block is built as two dies from the same RTL. ``l2_slice`` is the 1.06 GHz die of release 1.0, and ``l2_slice_fast`` is the 1.15 GHz die, a base-layer stepping with a layout of its own. Both dies have the same outline, pins and pin order and the same cycle behaviour, so one footprint and one top-level route serve either grade. They differ in their clocks, port budgets and SRAM power estimates.
+
+================= ========= =========== ============= ========================================================
+Die               Grade     ``clk``     ``ctl_clk``   Revisions
+================= ========= =========== ============= ========================================================
+``l2_slice``      1.06 GHz  943 ps      1,886 ps      ``l2_slice`` (Rev A), ``l2_slice_revb`` (Rev B)
+``l2_slice_fast`` 1.15 GHz  870 ps      1,740 ps      ``l2_slice_fast`` (Rev A), ``l2_slice_fast_revb`` (Rev B)
+================= ========= =========== ============= ========================================================
+
+The views of a revision belong to its die only. The timing models, parasitics, netlist and layout of the two dies are not interchangeable, and a chip built for one grade must take every view from a revision of that grade's die.
+
 Port budgets
 ------------
 
-========================== ================= =============================================
-Interface                  External delay    Reference
-========================== ================= =============================================
-Crossbar (``xbar_*``)      425 ps in and out mean arrival of ``clk`` at the port registers
-Miss controller (``mc_*``) 330 ps in and out mean arrival of ``clk`` at the port registers
-AXI4-Lite (``axil_*``)     940 ps in and out mean arrival of ``ctl_clk`` at its registers
-Scan and test, shift mode  3 ns              10 ns clocks
-========================== ================= =============================================
+Each budget is the external delay of the interface's inputs and outputs. An interface keeps the same share of its clock's period on both dies.
+
+========================== ========== ========== =============================================
+Interface                  1.06 GHz   1.15 GHz   Reference
+========================== ========== ========== =============================================
+Crossbar (``xbar_*``)      425 ps     393 ps     mean arrival of ``clk`` at the port registers
+Miss controller (``mc_*``) 330 ps     305 ps     mean arrival of ``clk`` at the port registers
+AXI4-Lite (``axil_*``)     940 ps     868 ps     mean arrival of ``ctl_clk`` at its registers
+Scan and test, shift mode  3 ns       3 ns       10 ns clocks on both dies
+========================== ========== ========== =============================================
 
 Every input is timed with a BUFx4_ASAP7_75t_L driver and every output with a 5 fF load.
 
 SRAM power estimates
 --------------------
 
-The macro views carry no power figures, so static IR drop is analysed with these estimates, which the chip's power budget should also use:
+The macro views carry no power figures, so static IR drop is analysed with these estimates, which the chip's power budget should also use. The 1.15 GHz die's figures are the 1.06 GHz die's scaled with the clock frequency and rounded up.
 
-=================== ======== =============== ===========
-Macro               Count    Each (mW)       Total (mW)
-=================== ======== =============== ===========
-fakeram7_256x256    8        5.0             40.0
-fakeram7_2048x39    1        3.0             3.0
-fakeram7_64x256     1        3.0             3.0
-fakeregfile_64x64   2        1.0             2.0
-Total               12                       48.0
-=================== ======== =============== ===========
+=================== ======== ============ ============ ============ ============
+Macro               Count    Each (mW)    Total (mW)   Each (mW)    Total (mW)
+                             1.06 GHz     1.06 GHz     1.15 GHz     1.15 GHz
+=================== ======== ============ ============ ============ ============
+fakeram7_256x256    8        5.0          40.0         5.42         43.36
+fakeram7_2048x39    1        3.0          3.0          3.26         3.26
+fakeram7_64x256     1        3.0          3.0          3.26         3.26
+fakeregfile_64x64   2        1.0          2.0          1.09         2.18
+Total               12                    48.0                      52.06
+=================== ======== ============ ============ ============ ============
 
 Power and routing
 -----------------
@@ -49,7 +66,7 @@ Signals use M2 to M7. M8 and M9 carry power, and the M9 straps are the block's s
 Revisions
 ---------
 
-Rev B is a metal-only respin of Rev A's routed layout. Placement, pins, pin order, outline, clocks, resets, port budgets and the SRAM power estimates are the same, and every layer through M1 is unchanged. The two differ in behaviour only:
+Each die has a Rev A and a Rev B, and Rev B is a metal-only respin of the routed layout of its own die's Rev A. Placement, pins, pin order, outline, clocks, resets, port budgets and the SRAM power estimates are the same, and every layer through M1 is unchanged. The two differ in behaviour only:
 
 =============================== ============================================= =============================================
 Item                            Rev A                                         Rev B
@@ -60,12 +77,12 @@ STATUS bit 17                   reads 0                                       wa
                                                                               a walk runs, write 1 to clear
 =============================== ============================================= =============================================
 
-Each revision has its own set of views below. Their timing models differ in the set-state logic only.
+Each revision has its own set of views below. The timing models of a die's two revisions differ in the set-state logic only.
 
 Hand-off views
 --------------
 
-The views of each revision are written by ``make handoff`` into ``build/<revision>/handoff/`` from the final database in ``build/<revision>/final/``, where the revision is ``l2_slice`` (Rev A) or ``l2_slice_revb`` (Rev B). A revision whose final database is not there yet is skipped with a message. Each view is made again only when the content of its inputs changes. ``make handoff`` takes the final database as it stands, so ``make route`` (or the Rev B stage) must have run first.
+The views of each revision are written by ``make handoff`` into ``build/<revision>/handoff/`` from the final database in ``build/<revision>/final/``, for each of the four revisions in the table of speed grades. The die of a revision is taken from its name, and every name that begins with ``l2_slice_fast`` is the 1.15 GHz die's. A revision whose final database is not there yet is skipped with a message. Each view is made again only when the content of its inputs changes. ``make handoff`` takes the final database as it stands, so ``make route`` (or the Rev B stage) must have run first.
 
 ==================== =================================== ==========================================================================
 View                 File                                How it is made
@@ -79,21 +96,23 @@ Timing, SS           ``l2_slice_SS.lib``                 ``write_timing_model`` 
 Timing, FF           ``l2_slice_FF.lib``                 As at SS, with the FF libraries and the FF SPEF
 Parasitics           ``l2_slice_SS.spef``,               ``extract_parasitics`` with the platform's ``rcx_patterns.rules`` and
                      ``l2_slice_FF.spef``                ``setRC.tcl``, as in the final stage, one session a corner
-Constraints          ``l2_slice.func.sdc``,              Copies of ``flow/l2_slice.func.sdc`` and ``flow/l2_slice.shift.sdc``
-                     ``l2_slice.shift.sdc``
+Constraints          ``l2_slice.func.sdc``,              Copies of the die's function-mode constraints, ``flow/l2_slice.func.sdc``
+                     ``l2_slice.shift.sdc``              or ``flow/l2_slice_fast.func.sdc``, and of ``flow/l2_slice.shift.sdc``,
+                                                         which both dies share
 Pin order            ``l2_slice.pins.csv``               ``scripts/pin_order.py`` on the final DEF
-SRAM power           ``l2_slice.sram_power.csv``         ``scripts/sram_power.py``: the ``macro_mw`` table of
-                                                         ``signoff/l2_slice.limits.toml``, with the macros counted in the final DEF
+SRAM power           ``l2_slice.sram_power.csv``         ``scripts/sram_power.py``: the ``macro_mw`` table of the die's limits,
+                                                         ``signoff/l2_slice.limits.toml`` or ``signoff/l2_slice_fast.limits.toml``,
+                                                         with the macros counted in the final DEF
 ==================== =================================== ==========================================================================
 
-``make handoff-check`` fails while any view of either revision is missing or empty. It also reads both timing models of each revision back in a fresh session a corner, with the LEF, and fails unless the FF model is faster than the SS model.
+``make handoff-check`` checks every revision whose final database is there and skips the others with a message. It fails when no revision has a final database, and when a checked revision has a missing or empty view or function-mode constraints other than its die's. Every checked revision must have the pin order file of the first revision checked (``l2_slice`` in the default list) and an abstract with the same size, pins and outline (the rectangles that its obstructions cover), so the check also fails when a die's outline or a pin moves. Each timing model is read back in a fresh session a corner, with the LEF, in a wrapper clocked at the ``clk`` period of the revision's own function-mode constraints. The check fails unless the FF model is faster than the SS model.
 
 Timing models
 ~~~~~~~~~~~~~
 
-Each corner's model is written in a session of its own with only that corner's libraries loaded. With both corners loaded in one session, the FF model was given the SS minimum periods (919 ps for ``clk`` where FF gives 627 ps). The constraints of the models are ``flow/l2_slice.func.sdc`` without its ``set_driving_cell`` line, because ``write_timing_model`` counts an input's driving cell into every arc, the clock port's included, and the top times the block behind drivers of its own.
+Each corner's model is written in a session of its own with only that corner's libraries loaded. With both corners loaded in one session, the FF model was given the SS minimum periods (919 ps for ``clk`` where FF gives 627 ps). The constraints of the models are the die's function-mode constraints without their ``set_driving_cell`` line, because ``write_timing_model`` counts an input's driving cell into every arc, the clock port's included, and the top times the block behind drivers of its own.
 
-The models carry the block's clock tree delay as clock tree paths of ``clk`` and ``ctl_clk``, which the top's clock tree allows for. The arcs read back from the models of the layouts built at commit 871a673 (``make handoff-check``):
+The models carry the block's clock tree delay as clock tree paths of ``clk`` and ``ctl_clk``, which the top's clock tree allows for. The arcs read back from the models of the 1.06 GHz die's layouts built at commit 871a673 (``make handoff-check``):
 
 ========================================================= ============== ============== ==============
 Arc                                                       SS (ps)        FF (ps)        Rev B
@@ -112,7 +131,7 @@ Both SPEF files hold the same parasitics, because the platform's extraction rule
 Abstract
 ~~~~~~~~
 
-The LEF's size is the block's bounding rectangle, 307.152 um by 282.42 um, since the kit's technology LEF has no overlap layer. ``write_abstract_lef`` obstructs every layer over the whole rectangle, so ``scripts/lef_outline.py`` cuts each of those obstructions to the two rectangles of the L from the final DEF's outline, and the notch stays open for the miss controller and its wiring. The supply pins ``VDD`` and ``VSS`` are the M9 straps of each net.
+The LEF's size is the block's bounding rectangle, 307.422 um by 282.42 um, since the kit's technology LEF has no overlap layer. ``write_abstract_lef`` obstructs every layer over the whole rectangle, so ``scripts/lef_outline.py`` cuts each of those obstructions to the two rectangles of the L from the final DEF's outline, and the notch stays open for the miss controller and its wiring. The supply pins ``VDD`` and ``VSS`` are the M9 straps of each net.
 
 Pin order
 ~~~~~~~~~
@@ -136,4 +155,4 @@ The notch's floor faces north and its wall faces east. Pins there end 0.078 um i
 Layer comparison of Rev A and Rev B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rev B must leave the base layers unchanged. ``make compare-layers A=build/l2_slice/handoff/l2_slice.gds B=build/l2_slice_revb/handoff/l2_slice.gds`` compares the two layouts flat by XOR, over the whole layout on every layer through M1 (wells, fins, gate, active, the selects, LIG, LISD, V0 and M1) and over the standard cells alone on their other layers (M2, V1, SDT, SLVT, LVT and the cell boundary). It prints the area of difference per layer and fails on any difference, on a missing file and on a layout with no shapes on the listed layers. ``make compare-layers-selftest`` must fail on a copy of the block with one cell moved by one site (0.054 um) and pass on the block against itself.
+Rev B must leave the base layers unchanged. ``make compare-layers A=build/l2_slice/handoff/l2_slice.gds B=build/l2_slice_revb/handoff/l2_slice.gds`` compares the two layouts flat by XOR, over the whole layout on every layer through M1 (wells, fins, gate, active, the selects, LIG, LISD, V0 and M1) and over the standard cells alone on their other layers (M2, V1, SDT, SLVT, LVT and the cell boundary). The 1.15 GHz die's two revisions are compared in the same way from ``build/l2_slice_fast/handoff/`` and ``build/l2_slice_fast_revb/handoff/``. The comparison prints the area of difference per layer and fails on any difference, on a missing file and on a layout with no shapes on the listed layers. ``make compare-layers-selftest`` must fail on a copy of the block with one cell moved by one site (0.054 um) and pass on the block against itself.

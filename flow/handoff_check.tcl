@@ -19,7 +19,15 @@ close $wrapper
 read_verilog $work/wrapper_$corner.v
 link_design wrapper
 
-create_clock -name clk -period 943 [get_ports clk]
+# the die's own clk period, from the function-mode constraints handed off with the model
+set constraints [open $handoff/$design.func.sdc]
+set periods [regexp -all -inline -line {^\s*create_clock\s+-name\s+clk\s+-period\s+([0-9.]+)} [read $constraints]]
+close $constraints
+if {[llength $periods] != 2} { error "$handoff/$design.func.sdc: no single create_clock of clk" }
+set period [lindex $periods 1]
+puts "clock clk period $period"
+
+create_clock -name clk -period $period [get_ports clk]
 set_input_delay 0 -clock clk [get_ports in]
 set_output_delay 0 -clock clk [get_ports out]
 

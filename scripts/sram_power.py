@@ -2,6 +2,7 @@
 """Writes the SRAM power estimates of the IR analysis as CSV, with each macro counted in a routed DEF."""
 import argparse
 import collections
+import decimal
 import re
 import sys
 import tomllib
@@ -42,13 +43,20 @@ def main():
         print(f"{macro}: has a power figure, none placed")
         faults += 1
 
+    # figures keep the places that the limits give them, one at least, and the sums are exact
+    each = {macro: decimal.Decimal(repr(value)) for macro, value in power.items()}
+    places = max(1, *(-figure.as_tuple().exponent for figure in each.values()))
+
+    def mw(value):
+        return f"{value:.{places}f}"
+
+    total = sum(counts[macro] * each[macro] for macro in each)
     with open(args.output, "w") as out:
         out.write("macro,count,each_mw,total_mw\n")
-        for macro in sorted(power):
-            out.write(f"{macro},{counts[macro]},{power[macro]:.1f},{counts[macro] * power[macro]:.1f}\n")
-        total = sum(counts[macro] * power[macro] for macro in power)
-        out.write(f"total,{sum(counts[macro] for macro in power)},,{total:.1f}\n")
-    print(f"{args.output}: {sum(counts.values())} macros, {total:.1f} mW; {faults} faults")
+        for macro in sorted(each):
+            out.write(f"{macro},{counts[macro]},{mw(each[macro])},{mw(counts[macro] * each[macro])}\n")
+        out.write(f"total,{sum(counts[macro] for macro in each)},,{mw(total)}\n")
+    print(f"{args.output}: {sum(counts.values())} macros, {mw(total)} mW; {faults} faults")
     return 1 if faults else 0
 
 
