@@ -112,3 +112,43 @@ The plan was reviewed before design work by readers who had only the requirement
      - Moderate
      - In both revisions the request restarts the walker at set 0. Rev B also sets the overlap flag.
      - Bench run ``persist`` (cap write below the count during a walk).
+
+Review of the 1.15 GHz speed grade
+----------------------------------
+
+The plan for the faster grade was read once more against the requirements, the plan and the records of release 1.0, looking for faults against the budgets and the limits. That review numbers its findings 16 to 20, apart from the cases above, and the specification's section Speed grade 1.15 GHz carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The loop limit of 120 ps is below the patch's measured cost on release 1.0's final layout (130 ps by the ECO stage, 109.5 ps in sign-off), and at 870 ps that layout's loop keeps about 89 ps. The loop check, the repairs' loop margin and the ECO stage read the 943 ps constraints.
+     - Serious
+     - The fast die's Rev B must keep non-negative setup slack at SS in sign-off. Its Rev A loop check requires the patch's cost measured on that layout plus the spread seen between layouts, and every loop figure is timed with the 870 ps constraints.
+     - Trial ECOs on the fast die's layouts (run record of the grade), the loop check with its self-test on the fast die, and the fast Rev B's sign-off.
+   * - 17
+     - One layout for both grades would move placement and base layers under the released Rev A, so the 1.06 GHz Rev B could no longer be a metal-only change of it.
+     - Serious
+     - The fast grade is a new die with the same outline and pins. The RTL, the 1.06 GHz constraints and the scripts rebuild release 1.0's layouts exactly, and the shared scripts take the fast die's values from its own settings.
+     - A rebuild of the 1.06 GHz die compared byte for byte with release 1.0's, and the record and frozen checks of ``l2_slice`` and ``l2_slice_revb`` in the release run.
+   * - 18
+     - The 1.06 GHz Rev B's exception list holds synthesis net names that a new synthesis renumbers, and the check fails on a listed name that matches nothing.
+     - Moderate
+     - The 1.06 GHz die is not resynthesized differently (its synthesis inputs are unchanged), and the fast Rev B has a list of its own, made from its ECO report by a script.
+     - Both Rev B frozen checks, with their ``listed`` items.
+   * - 19
+     - A patch with fewer levels and stronger spares cannot come from the 1.06 GHz gate list, which passes ``full_cap`` through an AND5x1 with a fanout of nine, an INVx1 with a fanout of eight and an AO222x2.
+     - Moderate
+     - The fast die has its own gate lists within 30 gates per change, and its spare mix, set before placement, follows them. The specification gives both dies' lists.
+     - The ECO stage's gate count per change on the fast die, and the fast Rev B's equivalence check.
+   * - 20
+     - Two of the scaled SRAM power estimates were rounded down (3.2517 and 1.0839 mW to 3.25 and 1.08).
+     - Minor
+     - The fast die's limits give 3.26 and 1.09 mW.
+     - The fast die's IR check, which reads those estimates.

@@ -373,3 +373,76 @@ Cell             Count   Function
 ================ ======= ==============================================================
 AO21x1           1       ``overlap_q | (walk_request & walk_busy)``, in place of ``overlap_q`` at the AND gate
 ================ ======= ==============================================================
+
+The gate lists above are those of the 1.06 GHz die. The 1.15 GHz die has lists of its own (see Speed grade 1.15 GHz).
+
+Speed grade 1.15 GHz
+--------------------
+
+A second die, ``l2_slice_fast``, runs the slice at 1.15 GHz (870 ps) at the same corner, with the same uncertainties and 5% OCV. It is a new layout of the same RTL with the outline, pins and pin order of the 1.06 GHz die, and it has a Rev B of its own that makes the same two changes in metal. The 1.06 GHz die (release 1.0) is built as before, and its Rev B stays a metal-only change of that die's released Rev A. The cycle behaviour is the same on both dies.
+
+========================== ============== ============== =========================================================
+Budget                     1.06 GHz die   1.15 GHz die   Rule
+========================== ============== ============== =========================================================
+``clk`` / ``ctl_clk``      943 / 1,886 ps 870 / 1,740 ps ``ctl_clk`` is ``clk`` divided by two, edges aligned
+Crossbar in and out        425 ps         393 ps         same share of the period
+Miss controller in and out 330 ps         305 ps         same share of the period
+AXI4-Lite on ``ctl_clk``   940 ps         868 ps         same share of the period
+Shift mode                 10 ns          10 ns          unchanged
+SRAM power estimates       5 / 3 / 3 / 1  5.42 / 3.26 /  scaled with frequency and rounded up (mW for the data,
+                                          3.26 / 1.09    check-bit, tag and register-file macros)
+Hit throughput             33.9 GB/s      36.7 GB/s      32 bytes per cycle
+Set-state loop at SS       120 ps         101 ps         the Rev B patch's cost, see below
+========================== ============== ============== =========================================================
+
+Read-hit latency, the outline, SLVT share, IR drop, layers and spares have the same targets on both dies.
+
+What differs between the dies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each die has its own design file with its clocks (the testbench takes its period from there), its own function-mode constraints, and its own sign-off configurations for Rev A and Rev B. Shift-mode constraints are shared. Synthesis runs with the die's constraints, so the fast die's netlist is mapped for 870 ps from the same RTL. The layout scripts are shared, and the fast die's own settings replace a few values of the 1.06 GHz die's:
+
+============================ ======================== ========================================================
+Setting                      1.06 GHz die             1.15 GHz die
+============================ ======================== ========================================================
+Core width                   from the cell area at    fixed at 303.102 um, the 1.06 GHz die's, because the
+                             52% utilization          fast netlist's area would give one site more
+Spare gates                  LVT, the 1.06 GHz lists' SLVT, the fast lists' mix (16 OR2x2, 8 AO22x2,
+                             mix                      AND3x1, NAND2x1, NOR2x2, AOI21x1, AO21x1, 2 INVx2)
+Rev B gate lists             as in Rev B above        as below
+Loop limit of the check      120 ps                   101 ps
+Loop margin of the repairs   120 ps                   120 ps
+============================ ======================== ========================================================
+
+``make`` builds the 1.06 GHz die in ``build/l2_slice``, and ``make LEVEL=l2_slice_fast`` the fast die in ``build/l2_slice_fast``. ``make signoff`` builds both dies and both ECOs and signs off the four configurations.
+
+Gate lists of the 1.15 GHz die
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cap rule computes the same function as on the 1.06 GHz die from the same kept nets, so the Rev B RTL is the same for both dies. The fast die's list puts one level after ``policy_next``, which the patch loads with one pin only, and two levels after ``victim_marked``. The early terms are formed apart, and the marks below each way are ORed in a chain so that each read mark takes one new load:
+
+============================== ======= =====================================================================================
+Cell                           Count   Function
+============================== ======= =====================================================================================
+OR2x2                          7       ``below[2..7]`` and ``any_marked``, a chain from ``policy[0] | policy[1]``
+AND3x1                         1       ``qualified = access_qualify & full_cap & any_marked``
+NAND2x1                        1       ``take_n = ~(allocate & qualified)``
+NOR2x2                         1       ``demote = ~(victim_marked | take_n)``
+OR2x2                          1       ``demote_n = victim_marked | take_n``
+OR2x2                          7       ``keep[w] = demote_n | below[w]`` for ways 1 to 7 (``below[1]`` is ``policy[0]``)
+AO22x2                         8       way w: ``policy_next[w] & keep[w] | demote & victim_onehot[w]`` (way 0 takes ``demote_n``)
+Total                          26
+============================== ======= =====================================================================================
+
+Synthesis at 870 ps forms the overlap register's next state from its inverted output, so the set term enters in that polarity:
+
+================ ======= ================================================================================
+Cell             Count   Function
+================ ======= ================================================================================
+AOI21x1          1       ``~(overlap_q | (walk_request & walk_busy))``, in place of the register's QN at its next-state gate
+================ ======= ================================================================================
+
+Set-state loop of the 1.15 GHz die
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop check, the repairs' loop margin and the ECO stage's report all use the 870 ps constraints. The check's limit is the patch's cost measured on the final Rev A layout by a trial ECO, plus the spread of that cost seen between the fast die's layouts with the same gate list. The cost is the loop's worst setup slack at SS in Rev A less that in Rev B, both by the ECO stage's extraction. The repairs keep 120 ps on the loop, which is above the limit. Rev B must also keep non-negative setup slack at SS in sign-off.

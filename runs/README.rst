@@ -97,6 +97,36 @@ Each row is one run of the flow. Setup slack is at SS and hold at FF (at SS for 
      - 0
      - see signoff.csv
      - see signoff.csv
+   * - f1
+     - 1.15 GHz die: synthesis and layout at 870 ps, 1.06 GHz spares
+     - routed GDS, trial ECO stopped
+     - +49.3 (flow)
+     - 0
+     - +8.5 (FF, flow)
+     - 57
+     - 0
+     - 52,167 placed
+     - not recorded
+   * - f2 to f3
+     - 1.15 GHz die: its own spare mix and gate lists
+     - routed GDS and trial ECO
+     - +38.9, +29.4 (flow)
+     - 0
+     - +9.4, +8.6 (FF, flow)
+     - not recorded, 150
+     - 0
+     - see fast_die.rst
+     - see fast_die.rst
+   * - f4
+     - 1.15 GHz die: the 1.06 GHz outline (commit be8eb39), whole sign-off with ``--record``
+     - routed GDS, trial ECO, whole sign-off
+     - +51.4
+     - 0
+     - +8.4 (FF)
+     - 112
+     - 0
+     - 52,401 placed
+     - 9,001
 
 Records
 -------
@@ -106,5 +136,7 @@ Records
 * ``closure_rev_a.rst``: the trials that took Rev A to closure (t5 to t12) and the final layout's run (r3).
 * ``r3_paths.rst``: the five worst setup and hold paths of the final Rev A layout.
 * ``revb_eco.rst``: the Rev B ECO on the final layout and its sign-off.
+* ``fast_die.rst``: the 1.15 GHz die, from release 1.0's layout timed at 870 ps to the final layout (f1 to f4), its gate lists, loop limit and frozen exception list.
+* ``fast_paths.rst``: the five worst setup and hold paths of the 1.15 GHz die's final layout.
 
-``signoff.csv`` holds the figures that run r3 (Rev A) and the Rev B run on its layout recorded, which later sign-off runs are compared with.
+``signoff.csv`` holds the figures that run r3 (Rev A) and the Rev B run on its layout recorded, and those of the 1.15 GHz die's sign-off runs on f4 and its Rev B, which later sign-off runs are compared with.

@@ -14,6 +14,21 @@ l2_slice,setup_slack_ns,0.045536
 l2_slice,synth_cells,36198
 l2_slice,timed_endpoints,61595
 l2_slice,wire_length_um,816001
+l2_slice_fast,bench_hit_gbps,36.782
+l2_slice_fast,bench_read_hit_cycles,6
+l2_slice_fast,cell_area_um2,9000.86
+l2_slice_fast,core_area_um2,84292.7
+l2_slice_fast,die_area_um2,86822.1
+l2_slice_fast,excepted_endpoints,2327
+l2_slice_fast,exceptions,10
+l2_slice_fast,hold_slack_ns,0.008402
+l2_slice_fast,max_delays_ns,12.61
+l2_slice_fast,period_ns,0.87
+l2_slice_fast,power_mw,121.326
+l2_slice_fast,setup_slack_ns,0.051422
+l2_slice_fast,synth_cells,36346
+l2_slice_fast,timed_endpoints,61601
+l2_slice_fast,wire_length_um,831103
 l2_slice_revb,bench_hit_gbps,33.934
 l2_slice_revb,bench_read_hit_cycles,6
 l2_slice_revb,cell_area_um2,8949.38
