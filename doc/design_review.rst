@@ -140,7 +140,7 @@ The plan for the faster grade was read once more against the requirements, the p
    * - 18
      - The 1.06 GHz Rev B's exception list holds synthesis net names that a new synthesis renumbers, and the check fails on a listed name that matches nothing.
      - Moderate
-     - The 1.06 GHz die is not resynthesized differently (its synthesis inputs are unchanged), and the fast Rev B has a list of its own, made from its ECO report by a script.
+     - The 1.06 GHz die's synthesis gives the same netlist as in release 1.0, so its names stay, and the fast Rev B has a list of its own, made from its ECO report by a script.
      - Both Rev B frozen checks, with their ``listed`` items.
    * - 19
      - A patch with fewer levels and stronger spares cannot come from the 1.06 GHz gate list, which passes ``full_cap`` through an AND5x1 with a fanout of nine, an INVx1 with a fanout of eight and an AO222x2.

@@ -67,3 +67,8 @@ Frozen exception list of the fast Rev B
 ---------------------------------------
 
 ``scripts/frozen_except.py`` makes the list from the ECO report: ``revb_*``, every other net the ECO rerouted, and the nets whose wire length or segment count the router changed. The frozen check (``signoff run signoff/l2_slice_fast_revb.toml --only frozen``) then names the rest. On f4's Rev B its layer/M1 item found two nets whose V1 landing moved with wires of the same length (``_03742_``, ``_05587_``), and its ``listed`` item four listed nets whose wires moved above M1 only (``_05590_``, ``policy[2]``, ``policy_next[6]``, ``u_data_path._4333_``). The script takes those with ``--changed`` and ``--unchanged``, and with the list so made the check passed all eight items (63 changes allowed). A new layout needs the same two steps again.
+
+Release 1.0 rebuilt
+-------------------
+
+The shared scripts changed for the second die (settings by die, the spare gates' threshold, the fixed core width, the repairs' loop margin, the ECO's gate lists and next-state search, make's rules by level). A clean clone of commit be8eb39 then ran ``make route revb THREADS=8`` for the 1.06 GHz die (11 minutes). Its synthesized netlist and the DEF files of Rev A and Rev B equal release 1.0's byte for byte, and KLayout's layout comparison finds both GDS files identical to release 1.0's apart from their date stamps. The one new line in Rev B's ECO report lists the rerouted nets.
