@@ -72,3 +72,24 @@ Release 1.0 rebuilt
 -------------------
 
 The shared scripts changed for the second die (settings by die, the spare gates' threshold, the fixed core width, the repairs' loop margin, the ECO's gate lists and next-state search, make's rules by level). A clean clone of commit be8eb39 then ran ``make route revb THREADS=8`` for the 1.06 GHz die (11 minutes). Its synthesized netlist and the DEF files of Rev A and Rev B equal release 1.0's byte for byte, and KLayout's layout comparison finds both GDS files identical to release 1.0's apart from their date stamps. The one new line in Rev B's ECO report lists the rerouted nets.
+
+Sign-off of f4 and its Rev B
+----------------------------
+
+``signoff run signoff/l2_slice_fast.toml --record`` on f4 ended SIGNOFF PASS (28 checks pass, 34 minutes), and ``signoff run signoff/l2_slice_fast_revb.toml --record`` on its Rev B SIGNOFF PASS (29 checks pass, frozen 8 of 8 with 63 changes excepted). Both wrote their figures to ``runs/signoff.csv``.
+
+========================================= =================================== ===================================
+Figure                                    Rev A (f4)                          Rev B
+========================================= =================================== ===================================
+Setup at SS, function mode                +51.4 ps, crossbar input to queue   +50.5 ps, policy read to evict gate
+Setup at SS, shift mode                   +4.64 ns                            +4.64 ns
+Hold at FF                                +8.4 ps                             +8.6 ps
+Hit throughput (workload run)             36.782 GB/s                         36.782 GB/s
+IR drop, VDD and VSS                      1.66%, 1.87%                        1.66%, 1.87%
+Power on the workload                     121.3 mW                            121.3 mW
+Synthesized cells                         36,346                              36,467 (Rev B RTL)
+========================================= =================================== ===================================
+
+The own checks passed on both: SLVT share 13.8%, spares 3.49% in 87 clusters, floorplan with 8 chains of 1,729 to 1,730, scan shift through 13,836 flops, four-state reset of the RTL (Rev B's on the Rev B RTL), the loop check at 172.4 ps against 101 ps with its self-test, and on Rev B the layer comparison through M1 (LAYERS MATCH) with its self-test. ``make handoff handoff-check`` then built and checked the views of all four revisions (the fast die's FF minimum period of ``clk`` 585.4 ps in Rev A and 593.7 ps in Rev B).
+
+``.ci/run`` on commit 8604096, in a fresh clone with an empty home, passed its nine steps in 21 minutes while the Rev B sign-off ran beside it. The two new steps run the function checks of the fast die (bench at 870 ps, coverage, mutants) and its flow to placement with the CI checks and the early sign-off.

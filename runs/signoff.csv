@@ -29,6 +29,21 @@ l2_slice_fast,setup_slack_ns,0.051422
 l2_slice_fast,synth_cells,36346
 l2_slice_fast,timed_endpoints,61601
 l2_slice_fast,wire_length_um,831103
+l2_slice_fast_revb,bench_hit_gbps,36.782
+l2_slice_fast_revb,bench_read_hit_cycles,6
+l2_slice_fast_revb,cell_area_um2,9000.86
+l2_slice_fast_revb,core_area_um2,84292.7
+l2_slice_fast_revb,die_area_um2,86822.1
+l2_slice_fast_revb,excepted_endpoints,2327
+l2_slice_fast_revb,exceptions,10
+l2_slice_fast_revb,hold_slack_ns,0.008582
+l2_slice_fast_revb,max_delays_ns,12.61
+l2_slice_fast_revb,period_ns,0.87
+l2_slice_fast_revb,power_mw,121.328
+l2_slice_fast_revb,setup_slack_ns,0.050501
+l2_slice_fast_revb,synth_cells,36467
+l2_slice_fast_revb,timed_endpoints,61601
+l2_slice_fast_revb,wire_length_um,831631
 l2_slice_revb,bench_hit_gbps,33.934
 l2_slice_revb,bench_read_hit_cycles,6
 l2_slice_revb,cell_area_um2,8949.38
