@@ -138,5 +138,6 @@ Records
 * ``revb_eco.rst``: the Rev B ECO on the final layout and its sign-off.
 * ``fast_die.rst``: the 1.15 GHz die, from release 1.0's layout timed at 870 ps to the final layout (f1 to f4), its gate lists, loop limit and frozen exception list.
 * ``fast_paths.rst``: the five worst setup and hold paths of the 1.15 GHz die's final layout.
+* ``release_1_0.rst`` and ``release_1_1.rst``: the release runs.
 
 ``signoff.csv`` holds the figures that run r3 (Rev A) and the Rev B run on its layout recorded, and those of the 1.15 GHz die's sign-off runs on f4 and its Rev B, which later sign-off runs are compared with.
