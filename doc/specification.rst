@@ -248,6 +248,8 @@ shift    1              1            both 10 ns
 
 Scan is full scan with mux-D flops in eight balanced chains (``scan_in[7:0]`` to ``scan_out[7:0]``). Chain 7 starts with the control-domain flops and continues with core flops behind a lockup latch (DLLx1) on ``ctl_clk``, which is transparent while ``ctl_clk`` is low. Flops are replaced and stitched in the layout flow, so the RTL has the scan ports with ``scan_out`` tied low. The flops behind one clock gate, or on the ungated root, follow each other on a chain in location order, so that few shift paths cross between gated branches of the clock tree. The reset synchronizers stay off the chains and are bypassed by ``scan_mode``, and ``scan_out`` is gated by ``scan_mode``, so it is constant in function mode. Clock gates are integrated clock gating cells with their test enable on ``scan_en``, on the queue entries, buffer entries and wide pipeline registers.
 
+A register behind a clock gate loads only at an edge at which its gate's enable or ``scan_en`` is high, and holds its value at every other edge. Each gate's enable is its registers' load condition: a queue or buffer entry's push, the head or output register's load, the T data register's issue of an operation that carries data, and the D, E and C registers' valid or carry conditions. While ``scan_en`` is high every gate passes the clock and every macro enable (read and write, on the data, check-bit and tag macros and on both register files) is held low, in every mode. ``scan_en`` is held low in function mode. An access whose macro cycle meets ``scan_en`` high therefore leaves every macro unchanged, and the content of the registers after such a cycle is not defined beyond what this paragraph states.
+
 Protocol models
 ---------------
 
