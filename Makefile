@@ -62,6 +62,7 @@ include tools/checks.mk
 include eco/revb.mk
 include flow/handoff.mk
 include eco/layout.mk
+include eco/frozen.mk
 
 export DESIGN LEVEL BUILD PLATFORM_DIR THREADS RTL_FILES SDC_FUNC SDC_SHIFT KEEP_NETS KEEP_MODULES DONT_USE_CELLS LEFS DIE_SETTINGS
 export SYNTH_LIBS := $(SLOW_LIBS)
@@ -233,7 +234,9 @@ REVB_CHECKS := "python3 scripts/slvt_share.py $(REVB_FINAL).def" \
   "$(MAKE) --no-print-directory scan-shift NETLIST=$(REVB_FINAL).v" \
   "$(MAKE) --no-print-directory reset-xcheck CHECK_DESIGN=$(REVB_JSON) RESET_XCHECK_RUN=reset_xcheck_$(LEVEL)_revb" \
   "$(MAKE) --no-print-directory compare-layers A=$(FINAL).gds B=$(REVB_FINAL).gds" \
-  "$(MAKE) --no-print-directory compare-layers-selftest"
+  "$(MAKE) --no-print-directory compare-layers-selftest" \
+  "$(MAKE) --no-print-directory frozen-except-check" \
+  "$(MAKE) --no-print-directory frozen-except-selftest"
 
 # SIGNOFF_ARGS=--release applies the release bars, under which an open item fails
 SIGNOFF_ARGS ?=

@@ -66,7 +66,40 @@ The patch's cost is the loop's worst setup slack at SS in Rev A less that in Rev
 Frozen exception list of the fast Rev B
 ---------------------------------------
 
-``scripts/frozen_except.py`` makes the list from the ECO report: ``revb_*``, every other net the ECO rerouted, and the nets whose wire length or segment count the router changed. The frozen check (``signoff run signoff/l2_slice_fast_revb.toml --only frozen``) then names the rest. On f4's Rev B its layer/M1 item found two nets whose V1 landing moved with wires of the same length (``_03742_``, ``_05587_``), and its ``listed`` item four listed nets whose wires moved above M1 only (``_05590_``, ``policy[2]``, ``policy_next[6]``, ``u_data_path._4333_``). The script takes those with ``--changed`` and ``--unchanged``, and with the list so made the check passed all eight items (63 changes allowed). A new layout needs the same two steps again.
+``scripts/frozen_except.py`` makes the list from the routed DEF files of Rev A and Rev B (``make frozen-except LEVEL=l2_slice_fast``). It compares the two layouts net by net on V0 and M1, where a net has the V1 vias of its landings on cell pins, and lists a net when it has a via, wire or patch there that the other layout lacks on that layer. A via that passes to another net at the same place leaves the layer's shapes unchanged, so it is not listed, and the script names such nets on its error output. The new nets are covered by ``revb_*``. The script stops when the layouts differ in design name, units, die area or components, or when a net other than a ``revb_`` net is in one layout only. ``make frozen-except-check`` fails when the list differs from ``frozen.except``, and runs with the Rev B checks of ``make signoff``.
+
+The first list of this die was made from the ECO report and then corrected by the frozen check's own findings, two names added and four dropped. The comparison of the release 1.1 layouts gives the same 36 names and ``revb_*`` (63 changes) without the check's findings, and shows the reason for each correction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 40 12
+
+   * - Net
+     - Earlier source
+     - V0 and M1 in the two layouts
+     - Listed
+   * - ``_03742_``, ``_05587_``
+     - the check's findings
+     - VIA12 moved 0.072 um along its pin
+     - yes
+   * - ``_05575_``
+     - ECO report, moved aside
+     - VIA12 moved 0.072 um along its pin
+     - yes
+   * - ``_05590_``, ``u_data_path._4333_``
+     - dropped as unchanged
+     - unchanged, wires moved above M1 only
+     - no
+   * - ``policy[2]``
+     - dropped as unchanged
+     - gains the VIA12 at (61.803, 227.691) that ``spare_66_low`` had
+     - no
+   * - ``policy_next[6]``
+     - dropped as unchanged
+     - hands its VIA12 at (54.135, 222.597) to ``revb_policy_next_6`` and takes the one at (66.339, 227.691) from ``spare_66_low``
+     - no
+
+The landings of ``policy[2]`` and ``policy_next[6]`` moved, but only to places where the other layout has the same via on another net, which the check's ``listed`` item had shown by failing on both names.
 
 Release 1.0 rebuilt
 -------------------

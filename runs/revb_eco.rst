@@ -75,3 +75,21 @@ The configuration of Rev B now lists these 60 nets under ``frozen.except``, with
           note: layer/M1: frozen.except allows 60 changes
 
 The exception is by name, so it holds only for this ECO on this layout: another run of the router that moved other nets aside would fail the check until the list was read again.
+
+The frozen list made from the layouts
+-------------------------------------
+
+``make frozen-except`` compares the routed DEF files of Rev A and Rev B on V0 and M1 and prints the exception list, and ``make frozen-except-check`` compares it with ``frozen.except``. On the release 1.1 layouts the list equals the configuration's 41 names and ``revb_*``. The ECO report names four more nets that the router moved aside (``_01790_``, ``_04342_``, ``u_tag_pipe._03439_``, ``net5226``), whose wires moved above M1 only, so they are not listed. A via that passes between nets at the same place is no change to the layer, which made no difference on this die and removed two nets from the fast die's list.
+
+=========================================== =============== ===============
+Figure                                      1.06 GHz die    1.15 GHz die
+=========================================== =============== ===============
+Nets changed on V0 and M1                   60              63
+of which new nets (``revb_*``)              19              27
+Names listed                                41              36
+Nets whose vias only passed between nets    0               2
+Run time                                    10 s            15 s
+List equals ``frozen.except``               yes             yes
+=========================================== =============== ===============
+
+The self-test (``make frozen-except-selftest``) runs the script on small layouts under ``tests/cases``: an ECO case that must give its own list, a list that differs from the configuration's, a layout of another design, a layout with a net removed, and a missing file. Each bad input fails with its own message. On the real layouts, Rev A of the 1.06 GHz die against the fast Rev B fails on 106,677 components found in one layout only, and a Rev B copy without ``_07710_`` fails on one net found in Rev A only.

@@ -15,8 +15,7 @@ gds = "build/l2_slice_fast_revb/final/l2_slice.gds"
 start = "build/l2_slice_fast/final/l2_slice.def"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V0", "M1"]
-# made by scripts/frozen_except.py from the ECO's report (build/l2_slice_fast_revb/revb.rpt), with
-# --changed _03742_ _05587_ --unchanged _05590_ policy[2] policy_next[6] u_data_path._4333_ from the frozen check
+# made by scripts/frozen_except.py from the routed DEF files of Rev A and Rev B (make frozen-except LEVEL=l2_slice_fast)
 except = [
   "revb_*",
   "_03735_", "_03742_", "_05575_", "_05587_", "access_qualify", "allocate", "full_cap", "policy[0]", "policy[1]",

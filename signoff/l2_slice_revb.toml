@@ -14,8 +14,9 @@ gds = "build/l2_slice_revb/final/l2_slice.gds"
 start = "build/l2_slice/final/l2_slice.def"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V0", "M1"]
-# The nets of the ECO's report (build/l2_slice_revb/revb.rpt): its new nets, the kept nets and spare tie nets that it
-# reconnects, the old net of the overlap register's next-state pin, and seven nets whose landings the router shifted.
+# made by scripts/frozen_except.py from the routed DEF files of Rev A and Rev B (make frozen-except): the ECO's new
+# nets, the kept nets and spare tie nets that it reconnects, the old net of the overlap register's next-state pin, and
+# seven nets whose landings the router shifted
 except = [
   "revb_*",
   "access_qualify", "allocate", "full_cap", "walk_busy",
