@@ -18,6 +18,13 @@ class l2_ref_model;
   } expect_t;
 
   typedef struct {
+    bit [1:0]   states [WAYS][SECTORS];
+    bit [2:0]   ages [WAYS];
+    bit         marks [WAYS];
+    int         count;
+  } set_state_t;
+
+  typedef struct {
     request_t request;
     int       cause;
     bit       ready;
@@ -811,6 +818,39 @@ class l2_ref_model;
       head = replays.pop_front();
       exact_request(head.request, 1'b1);
     end
+  endfunction
+
+  // macro writes that met scan_en high
+
+  function set_state_t save_set(int set);
+    set_state_t saved;
+    saved.states = states[set];
+    saved.ages = ages[set];
+    saved.marks = marks[set];
+    saved.count = count;
+    return saved;
+  endfunction
+
+  // the state files kept the set's word, so the answered access changed no state
+  function void state_write_lost(int set, set_state_t saved);
+    states[set] = saved.states;
+    ages[set] = saved.ages;
+    marks[set] = saved.marks;
+    count = saved.count;
+  endfunction
+
+  // the data and check-bit macros kept the sector's old content
+  function void array_write_lost(int set, int way, int sector, bit [255:0] data, bit [31:0] check);
+    copy_data[set][way][sector] = data;
+    copy_check[set][way][sector] = check;
+  endfunction
+
+  // a written value that will never reach memory, so reads return the value before it again
+  function void write_lost(bit [34:0] sector, bit [255:0] value);
+    if (writes_open.exists(sector) && writes_open[sector] != 0)
+      bench_error($sformatf("sector %h has writes open where a lost write is recorded", {sector, 5'b0}));
+    append(sector, value);
+    collapse(sector);
   endfunction
 
   function void check_drained();

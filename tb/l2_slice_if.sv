@@ -6,6 +6,12 @@ interface l2_slice_if;
   logic         rst_n;
   logic         ctl_rst_n;
 
+  // test
+  logic         scan_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
   // crossbar request
   logic         xbar_req_valid;
   logic         xbar_req_ready;

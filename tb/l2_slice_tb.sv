@@ -37,9 +37,9 @@ module l2_slice_tb;
     .ctl_clk        (bus.ctl_clk),
     .rst_n          (bus.rst_n),
     .ctl_rst_n      (bus.ctl_rst_n),
-    .scan_mode      (1'b0),
-    .scan_en        (1'b0),
-    .scan_in        (8'b0),
+    .scan_mode      (bus.scan_mode),
+    .scan_en        (bus.scan_en),
+    .scan_in        (bus.scan_in),
     .scan_out       (scan_out),
     .xbar_req_valid (bus.xbar_req_valid),
     .xbar_req_ready (dut_xbar_req_ready),
@@ -112,6 +112,7 @@ module l2_slice_tb;
   always @(dut_axil_rvalid or posedge bus.clk) bus.axil_rvalid = dut_axil_rvalid;
   always @(dut_axil_rdata or posedge bus.clk) bus.axil_rdata = dut_axil_rdata;
   always @(dut_axil_rresp or posedge bus.clk) bus.axil_rresp = dut_axil_rresp;
+  always @(scan_out or posedge bus.clk) bus.scan_out = scan_out;
 
   l2_ref_model model;
   xbar_driver driver;
@@ -152,7 +153,7 @@ module l2_slice_tb;
   // readies stay low through the clearing walk
   always @(posedge bus.clk) begin
     if (bus.cycle == 4) checks_armed = 1'b1;
-    if (checks_armed && scan_out !== 8'b0) bench_error("scan_out is not low in function mode");
+    if (checks_armed && bus.scan_mode === 1'b0 && scan_out !== 8'b0) bench_error("scan_out is not low in function mode");
 
     if (bus.ctl_clk) begin
       if (bus.ctl_rst_n !== 1'b1 || ctl_edges < 2) begin
@@ -233,6 +234,9 @@ module l2_slice_tb;
     bus.cycle = 0;
     bus.rst_n = 1'b0;
     bus.ctl_rst_n = 1'b0;
+    bus.scan_mode = 1'b0;
+    bus.scan_en = 1'b0;
+    bus.scan_in = 8'b0;
     bus.core_clearing = 1'b1;
     bus.xbar_req_valid = 1'b0;
     bus.xbar_req_write = 1'b0;

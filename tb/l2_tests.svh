@@ -296,6 +296,65 @@ class l2_tests;
     reg_write(REG_ECC_INJECT, value);
   endtask
 
+  // scan
+
+  bit scan_chains;
+
+  // scan_mode and scan_en high with both resets held: a netlist with scan chains shifts the
+  // pattern on scan_in through them to scan_out, where RTL and the synthesized netlist keep it
+  // low; the resets keep every valid and ready output low while the flops shift
+  task probe_scan_chains(int cycles = 1800);
+    int shifted;
+    @(posedge vif.clk);
+    #(0.4 * period_ns);
+    core_reset_assert();
+    ctl_reset_assert();
+    vif.scan_mode = 1'b1;
+    vif.scan_en = 1'b1;
+    for (shifted = 0; shifted < cycles && !scan_chains; shifted++) begin
+      @(negedge vif.clk);
+      vif.scan_in = shifted[0] ? 8'h5A : 8'hA5;
+      if (vif.scan_out !== 8'b0) scan_chains = 1'b1;
+    end
+    vif.scan_en = 1'b0;
+    vif.scan_mode = 1'b0;
+    vif.scan_in = 8'b0;
+    #(8.0 * period_ns);
+    vif.ctl_rst_n = 1'b1;
+    #(2.0 * period_ns);
+    vif.rst_n = 1'b1;
+    wait_core_ready();
+    wait_ctl_ready();
+    if (scan_chains) $display("scan_out moved after %0d shift cycles: scan chains, so the scan_en cases are skipped", shifted);
+    else $display("scan_out stayed low for %0d shift cycles: no scan chains", shifted);
+  endtask
+
+  // scan_en high at the rising edge numbered at_edge, and low at the edges on either side
+  task scan_pulse(longint at_edge);
+    while (vif.cycle < at_edge - 1) @(negedge vif.clk);
+    if (vif.cycle != at_edge - 1) bench_error($sformatf("scan_en pulse for edge %0d started late", at_edge));
+    vif.scan_en = 1'b1;
+    @(negedge vif.clk);
+    vif.scan_en = 1'b0;
+  endtask
+
+  // a full-sector write hit alone in the pipeline, with scan_en high at the edge offset after its
+  // acceptance (2 is its T edge, 3 its D edge); the answer at the sixth edge shows that it issued
+  // at the first
+  task scan_write(bit [39:0] addr, int offset);
+    longint start;
+    longint accept;
+    start = driver.accepted;
+    write_full(addr);
+    while (driver.accepted == start) @(negedge vif.clk);
+    accept = driver.last_accept_cycle;
+    scan_pulse(accept + offset);
+    wait_responses();
+    if (monitor.last_response_cycle - accept != 6)
+      bench_error($sformatf("the write with scan_en at edge %0d was answered at edge %0d, not 6", offset,
+                            monitor.last_response_cycle - accept));
+  endtask
+
 
   // lines for directed cases
 
@@ -508,6 +567,7 @@ class l2_tests;
     foreach (both[i]) read(both[i]);
     wait_quiet();
     case_partial_write_rate();
+    case_write_backs_behind_evicts(6'd16);
   endtask
 
   // partial writes to rotating sets between reads of another set: only same-set requests are held,
@@ -535,6 +595,37 @@ class l2_tests;
       bench_error($sformatf("partial writes to other sets held reads back: %0d requests in %0d cycles",
                             driver.accepted - start, window));
     wait_quiet();
+  endtask
+
+  // two partial write hits, some reads and a line miss over a victim with four dirty sectors: the
+  // evict reads take the issue slots ahead of the write-backs, so the second write-back waits in
+  // the buffer's second entry while other operations pass C
+  task case_write_backs_behind_evicts(bit [5:0] first_set);
+    bit [39:0] old_line;
+    bit [39:0] written [2];
+    bit [39:0] reader;
+    bit [5:0] set;
+    for (int gap = 0; gap < 4; gap++) begin
+      set = first_set + 6'(4 * gap);
+      old_line = fresh_line(set);
+      for (int s = 0; s < 4; s++) write_full(sector_of(old_line, s));
+      wait_quiet();
+      for (int k = 1; k < 8; k++) read(fresh_line(set));
+      foreach (written[i]) begin
+        written[i] = sector_of(fresh_line(set + 6'(i + 1)), 2);
+        read(written[i]);
+      end
+      reader = fresh_line(set + 6'd3);
+      read(reader);
+      wait_quiet();
+      foreach (written[i]) write(written[i], random_sector(), 32'h0F0F_F0F0);
+      repeat (gap) read(reader);
+      read(fresh_line(set));
+      wait_quiet();
+      foreach (written[i]) read(written[i]);
+      for (int s = 0; s < 4; s++) read(sector_of(old_line, s));
+      wait_quiet();
+    end
   endtask
 
   // misses
@@ -1104,6 +1195,12 @@ class l2_tests;
     bit [39:0] addr;
     bit [39:0] resident;
 
+    probe_scan_chains();
+    if (!scan_chains) begin
+      case_scan_check_bits(6'd44);
+      case_scan_state_write(6'd45);
+    end
+
     foreach (cases[i]) begin
       addr = sector_of(fresh_line(6'd30), i % 4);
       arm_injection(cases[i][0], cases[i][1], cases[i][2]);
@@ -1199,6 +1296,56 @@ class l2_tests;
     addr = fresh_line(6'd35);
     write_full(addr);
     read(addr);
+    wait_quiet();
+  endtask
+
+  // scan_en at the D edge of a write hit keeps the data and the check bits of the sector, so it
+  // reads back clean with its old data, and the sector is dirty from T
+  task case_scan_check_bits(bit [5:0] set);
+    bit [39:0] target;
+    bit [255:0] data;
+    bit [31:0] check;
+    int way;
+    target = sector_of(fresh_line(set), 1);
+    read(target);
+    wait_quiet();
+    way = model.find_way(target);
+    data = model.copy_data[set][way][1];
+    check = model.copy_check[set][way][1];
+    scan_write(target, 3);
+    model.array_write_lost(set, way, 1, data, check);
+    model.write_lost(target[39:5], data);
+    read(target);
+    wait_quiet();
+  endtask
+
+  // scan_en at the T edge of a write hit to the oldest way keeps both state files, so the sector
+  // stays clean and the way stays the oldest. The macros still take the new data at D, so the
+  // sector is not read until the next miss has taken its way without an evict, and is then
+  // refetched with memory's value
+  task case_scan_state_write(bit [5:0] set);
+    bit [39:0] lines [8];
+    bit [39:0] target;
+    bit [255:0] old_value;
+    l2_ref_model::set_state_t saved;
+    int victim;
+    for (int k = 0; k < 8; k++) begin
+      lines[k] = fresh_line(set);
+      read(lines[k]);
+    end
+    wait_quiet();
+    victim = model.choose_victim(set);
+    foreach (lines[k]) begin
+      if (model.find_way(lines[k]) == victim) target = lines[k];
+    end
+    saved = model.save_set(set);
+    old_value = model.current(target[39:5]);
+    scan_write(target, 2);
+    model.state_write_lost(set, saved);
+    model.write_lost(target[39:5], old_value);
+    read(fresh_line(set));
+    wait_quiet();
+    read(target);
     wait_quiet();
   endtask
 
