@@ -152,3 +152,43 @@ The plan for the faster grade was read once more against the requirements, the p
      - Minor
      - The fast die's limits give 3.26 and 1.09 mW.
      - The fast die's IR check, which reads those estimates.
+
+Review of the power recovery plan
+---------------------------------
+
+The plan for a full-layer stepping of the 1.06 GHz die that recovers power (Rev C) was read against the requirements, the plan, the locked limits and the records and design of release 1.1, looking for faults against the budgets and limits and at mode changes. Its findings are numbered 21 to 25. Rev C itself is not built yet, so a finding whose cover is Rev C's own sign-off stays open until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - Valid-based gating and held data are already in the released design (every queue and buffer entry and the T, D, E and C data registers have their own gates), and in the workload's hit window one request is accepted every cycle, so every stage is valid and nothing more would stop. A power goal set before a breakdown would rest on levers that yield little.
+     - Serious
+     - The levers are ranked anew (clock tree, sizing and threshold, internal hold delay cells, gating where none exists), and the goal on ``power_mw`` is set only after the breakdown of Rev B and the levers' measured yields.
+     - The breakdown and the lever trials of the power baseline record. Open until Rev C's goal is locked.
+   * - 22
+     - Levers would be judged at SS before a route, while sign-off takes power at the typical corner over the whole workload run with extracted wires. At SS dynamic power is about 0.8 of its typical value and leakage at 100 C many times its value at 25 C.
+     - Moderate
+     - A flow power step at the typical corner over the whole workload run, calibrated on release 1.0's routed Rev B against sign-off's figure, and each candidate confirmed by the sign-off's power check on a routed layout.
+     - The calibration in the power baseline record. Confirmation on a routed Rev C layout stays open until Rev C.
+   * - 23
+     - The windows, the cap and the injection fields reset synchronously on the synchronized control reset. Gated by the write decode alone, they get no edge during a control reset, so a control reset would leave the windows enabled and the old cap.
+     - Serious
+     - A gated group with a synchronous reset takes the reset into its enable (load or in reset).
+     - The gating trial's patch follows the rule and passes the testbench's register and reset runs on its RTL. Open until the runs pass on Rev C's RTL and netlists.
+   * - 24
+     - Only 331 of release 1.0's 5,143 delay cells are port cells, placed before the clock tree behind each input buffer that loads two or more flops, so moving the port registers on the tree cannot remove them, and sign-off's port-skew bar leaves about 23 ps at SS.
+     - Moderate
+     - The port cells and port registers stay as released, and the internal classes (4,812 cells) are taken at their own causes.
+     - The breakdown of delay cells by cause and the hold-cell trial of the power baseline record. Open until Rev C's layout.
+   * - 25
+     - A new level with its own RTL and layout would reach global placement, equivalence and the early sign-off only in ``make signoff`` if CI took only its function checks, and CI already ran 9 steps in 16 to 21 minutes against its 20-minute aim.
+     - Moderate
+     - CI takes Rev C like any level within its 20-minute aim, and the fast die's function step, which runs the same RTL and bench as the 1.06 GHz die's, moves to ``make signoff``.
+     - Open until Rev C joins CI.

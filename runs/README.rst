@@ -127,6 +127,16 @@ Each row is one run of the flow. Setup slack is at SS and hold at FF (at SS for 
      - 0
      - 52,401 placed
      - 9,001
+   * - p1 to p5
+     - power trials on scratch builds of the 1.06 GHz die: clock tree, sizing and threshold, hold repair, register gating and macro clock gating (the last two as patches on a copy of the Rev B RTL)
+     - routed GDS, no sign-off
+     - +20.9 to +66.5 (flow, routed)
+     - not recorded
+     - +4.7 to +9.5 (FF, flow)
+     - not recorded
+     - 0
+     - see power_baseline.rst
+     - not recorded
 
 Records
 -------
@@ -138,6 +148,7 @@ Records
 * ``revb_eco.rst``: the Rev B ECO on the final layout and its sign-off.
 * ``fast_die.rst``: the 1.15 GHz die, from release 1.0's layout timed at 870 ps to the final layout (f1 to f4), its gate lists, loop limit and frozen exception list.
 * ``fast_paths.rst``: the five worst setup and hold paths of the 1.15 GHz die's final layout.
+* ``power_baseline.rst``: the power step and its calibration, the breakdown of both dies' Rev B power, and the lever trials p1 to p5.
 * ``release_1_0.rst`` and ``release_1_1.rst``: the release runs.
 
 ``signoff.csv`` holds the figures that run r3 (Rev A) and the Rev B run on its layout recorded, and those of the 1.15 GHz die's sign-off runs on f4 and its Rev B, which later sign-off runs are compared with.
