@@ -276,6 +276,33 @@ Each lever was tried alone on scratch builds of the 1.06 GHz die, judged after t
      - 9.2
      - not run
 
+The classes that the levers move, by ``scripts/power_classes.py`` on the step's per-instance power (mW). For p1 to p3 on the routed layouts:
+
+=========================== ======== ======== ======== ======== =============
+Class                       base     p1       p2       p3       p1, p2, p3
+=========================== ======== ======== ======== ======== =============
+Clock tree                  3.258    2.980    3.262    3.254    2.985
+Hold delay cells            0.455    0.280    0.466    0.104    0.040
+Logic                       10.975   10.853   10.509   10.899   10.641
+Cell leakage                0.138    0.128    0.101    0.133    0.096
+Hold delay cells (count)    4,836    3,654    4,994    1,351    885
+SLVT cells (count)          5,789    4,831    1,836    5,508    1,498
+=========================== ======== ======== ======== ======== =============
+
+For p4 and p5 after the clock tree, as changes against the Rev B RTL's build:
+
+=========================== ================= =================
+Class                       p4                p5
+=========================== ================= =================
+Macros' Liberty power       +0.10             -21.96 (data macros -20.47)
+Clock tree                  +0.37             -0.22
+Clock gates                 +0.03 (11 gates)  +0.11 (14 gates)
+Flops                       -0.90             not moved
+Logic                       about -0.27       not moved
+=========================== ================= =================
+
+In p4 the flops' saving is ``u_tag_pipe`` 0.39, ``u_ctl_regs`` 0.21, ``u_persist_policy`` 0.15 and ``u_data_path`` 0.14 mW, and the logic change lies partly in units that the patch does not touch, so it is taken as the placement's and repair's spread.
+
 Every routed trial has 0 router violations and clean electrical reports. Each figure is a single build, and a repair or tree drawn again moves the total by about 0.2 mW, so differences under that are not resolved.
 
 Clock tree. Raising the tree's slew target from 55 to about 70 ps at SS cuts the leaf buffers, mostly in the ungated part of ``clk`` (1.42 to 1.22 mW), and routed it also removed 1,182 hold cells. The tree builder is not stable under this setting: one picosecond of target moves the buffer count by up to 30% and the power by 0.25 mW. Five draws at 68 to 72 ps averaged 111.32 mW after the tree, against 111.89 mW for four draws at 54 to 57 ps, and the released tree (824 buffers) is a good draw. The routed clock slew at TT was 40.7 ps against sign-off's 60 ps. Gates moved to the centre of their flops, the placer's alignment of registers by clock and smaller leaf buffers each gave nothing or cost power, and one placement cluster per gate halved the clock wire but added 5.9 mW of logic, because the entries' data buses then span the clusters.
