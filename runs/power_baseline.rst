@@ -320,4 +320,4 @@ On the bench's random-traffic run (``+test=random +seed=1``), by the same step a
 Sum and limits
 --------------
 
-The tree, sizing and hold-cell levers gave 1.45 mW routed one at a time and 1.02 mW together, because the tree change already removes hold cells and the swap finds less on the new tree. With the register gating, which was not combined with them, the levers of the plan come to about 1.8 mW, under a third of the 6.4 mW aimed at. The design proper draws 22.2 mW, and its largest parts are the flops' clock pins (7.6 mW) and the repair buffers on the data path (4.0 mW of 5.8 mW), which no lever tried here reaches. Gating the macros' clocks yields 22.4 mW routed, more than three times the aim, but it is taken from the macro views' clock-pin power, which the fixed estimates of the limits are meant to stand for. The goal on ``power_mw`` can therefore not be set from these trials until it is settled whether a saving in the macro views counts. Not run on any trial layout: sign-off, equivalence, gate-level runs, scan shift, IR drop and the 1.15 GHz die.
+The tree, sizing and hold-cell levers gave 1.45 mW routed one at a time and 1.02 mW together, because the tree change already removes hold cells and the swap finds less on the new tree. With the register gating, which was not combined with them, the levers of the plan come to about 1.8 mW, under a third of the 6.4 mW aimed at. The design proper draws 22.2 mW, and its largest parts are the flops' clock pins (7.6 mW) and the repair buffers on the data path (4.0 mW of 5.8 mW), which no lever tried here reaches. Gating the macros' clocks yields 22.4 mW routed, more than three times the aim, but it is taken from the macro views' clock-pin power, which the fixed estimates of the limits are meant to stand for. The goal on ``power_mw`` can therefore not be set from these trials until it is settled whether a saving in the macro views counts. Not run on any trial layout: sign-off, equivalence, gate-level runs, scan shift, IR drop and the 1.15 GHz die. The trials' patches, settings and scratch copies of stage scripts were kept outside the repository, so ``make`` does not rebuild them; a stepping that takes a lever up writes it into the flow and the RTL patch anew.
