@@ -11,6 +11,10 @@ layout = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit
 export CTS_ARGS := -max_skew 30
 # the router stops after this many seconds with the violations it has left
 export DETAILED_ROUTE_ARGS := -droute_time_limit 5400
+# hold repair of only the ends that miss its margin (hold_repair_ends missed), and the estimates on global routes
+# from the extraction rules (route_estimates_from_rules)
+export HOLD_MISSED_ARGS := -hold_missed_only
+export ESTIMATE_RULES_TCL := tools/estimate_rules.tcl
 
 # the checker refuses paths through the build link and inputs in its own folder
 EQUIVALENCE_DIR = $(realpath build)/$(LEVEL)/equivalence
