@@ -144,9 +144,15 @@ estimate_parasitics -placement
 # setup, then hold at FF with the delay cells freed
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {$recover_power > 0} {
+  repair_timing -recover_power $recover_power -setup_margin $setup_margin
+}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 set_dont_use $hold_cells
+if {$vt_swap_guard ne ""} {
+  swap_slvt_by_slack [expr {$setup_margin + $vt_swap_guard}]
+}
 set_clock_uncertainty -setup $setup_uncertainty [get_pins $set_state_loop_clock_pins]
 detailed_placement
 check_placement -verbose

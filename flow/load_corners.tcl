@@ -10,3 +10,9 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner [lindex $corners 1] $lib
 }
 set_dont_use $::env(DONT_USE_CELLS)
+
+# the repair's own options where hold is repaired only at the ends that miss
+set hold_repair_args [expr {$hold_repair_ends eq "missed" ? $::env(HOLD_MISSED_ARGS) : ""}]
+if {$vt_swap_guard ne ""} {
+  source flow/vt_swap.tcl
+}

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $route_repair_slew_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_repair_hold_margin
+repair_timing -hold -hold_margin $route_repair_hold_margin {*}$hold_repair_args
 set_dont_use $hold_cells
 
 foreach inst [$block getInsts] {

@@ -125,11 +125,20 @@ set clock_match 5.0
 set setup_margin 10
 set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# power: the repair's recovery after setup (percent, 0 for none), SLVT cells that keep this much setup slack over
+# the setup margin (ps) moved to LVT after hold repair (empty for none), and hold repair of every end under the
+# margin (all) or only of those that miss it (missed)
+set recover_power 0
+set vt_swap_guard ""
+set hold_repair_ends all
 
 # routing; detailed routing starts only with setup between registers missed by no more than this (ps)
 set route_slack_limit 30
 set route_hold_margin 8
 set route_hold_rounds 2
+# global routes estimated by the extraction rules, and the tree stage's hold cells taken out ahead of the hold rounds
+set route_estimates_from_rules 0
+set route_hold_anew 0
 # repair on the routed layout's extracted wires: slew kept this far (percent) under the limits, hold at FF
 set route_repair_slew_margin 10
 set route_repair_hold_margin 4
