@@ -1,18 +1,22 @@
 # the top module, and the sign-off level that is built: l2_slice is the 1.06 GHz die of release 1.0, l2_slice_fast
-# the 1.15 GHz die, a new layout of the same RTL, outline and pins
+# the 1.15 GHz die, a new layout of the same RTL, outline and pins, and l2_slice_revc the 1.06 GHz die's power
+# stepping, a layout of its own from the Rev B RTL with a power patch
 DESIGN := l2_slice
 LEVEL ?= l2_slice
 LEVELS := l2_slice l2_slice_fast
-ifeq ($(filter $(LEVEL),$(LEVELS)),)
-$(error LEVEL is one of $(LEVELS), not $(LEVEL))
+ifeq ($(filter $(LEVEL),$(LEVELS) l2_slice_revc),)
+$(error LEVEL is one of $(LEVELS) l2_slice_revc, not $(LEVEL))
 endif
+# the die whose clocks, budgets and outline a level takes
+DIE := $(if $(filter l2_slice_revc,$(LEVEL)),l2_slice,$(LEVEL))
 BUILD := build/$(LEVEL)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
 # each level's design file (its RTL and clocks) and its Rev B's
-DESIGN_JSON := $(if $(filter l2_slice,$(LEVEL)),design.json,design_fast.json)
+DESIGN_JSON := $(word 2,$(subst :, ,$(filter $(LEVEL):%,l2_slice:design.json l2_slice_fast:design_fast.json \
+  l2_slice_revc:design_revc.json)))
 REVB_JSON := $(if $(filter l2_slice,$(LEVEL)),design_revb.json,design_fast_revb.json)
 
 # sources from the level's design file, less the macros' simulation models, or from a list given as RTL_LIST
@@ -23,13 +27,14 @@ else
 RTL_FILES := $(foreach file,$(shell sed -e 's/[#].*//' -e '/^\s*$$/d' $(RTL_LIST)),$(if $(filter /%,$(file)),$(file),$(dir $(RTL_LIST))$(file)))
 endif
 # each die's function-mode constraints carry its grade's clocks and port budgets; shift mode is the same on both
-SDC_FUNC := flow/$(LEVEL).func.sdc
+SDC_FUNC := flow/$(DIE).func.sdc
 SDC_SHIFT := flow/$(DESIGN).shift.sdc
 # the layout settings where a die differs from flow/settings.tcl, whose values are the 1.06 GHz die's
 DIE_SETTINGS := $(wildcard flow/$(LEVEL).settings.tcl)
 # the fast die's set-state loop limit (ps): the Rev B patch's cost on its final layout (69.0) plus the spread of
-# that cost between its layouts (31.6); the 1.06 GHz die keeps the limit of flow/settings.tcl
-DIE_LOOP_LIMIT := $(if $(filter l2_slice_fast,$(LEVEL)),101.0)
+# that cost between its layouts (31.6); the 1.06 GHz die keeps the limit of flow/settings.tcl, and Rev C, whose
+# RTL already holds the cap rule, needs only setup met
+DIE_LOOP_LIMIT := $(if $(filter l2_slice_fast,$(LEVEL)),101.0)$(if $(filter l2_slice_revc,$(LEVEL)),0.0)
 KEEP_NETS := flow/$(DESIGN).keep_nets
 # modules whose cells the floorplan puts in regions
 KEEP_MODULES := way_channel
@@ -60,6 +65,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* FAx1*
 include tools/tools.mk
 include tools/checks.mk
 include eco/revb.mk
+include eco/revc.mk
 include flow/handoff.mk
 include eco/layout.mk
 include eco/frozen.mk
@@ -81,12 +87,17 @@ FINAL := $(BUILD)/final/$(DESIGN)
 
 .PHONY: all synth floorplan pdn global_place place cts global_route detail_route repair_route final gds route picture cells slvt \
   ci_checks check_floorplan check_place equivalence early ci-function ci-flow ci-equivalence ci-early ci-floorplan \
-  signoff signoff-level ci ci-scan ci-reset ci-fast-function ci-fast-early model bench clean FORCE
+  signoff signoff-level signoff-revc ci ci-scan ci-reset ci-synth-early ci-proof model bench clean FORCE
 all: route
 
 # synthesis
 $(BUILD)/synth.hash: FORCE
 	@$(stamp) $@ -s "$(SYNTH_LIBS) $(DONT_USE_CELLS) $(KEEP_MODULES)" $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(wildcard $(KEEP_NETS))
+
+# Rev C's sources are made from the Rev B RTL by its patch
+ifeq ($(LEVEL),l2_slice_revc)
+$(BUILD)/synth.hash: $(REVC_DIR)/patch.log
+endif
 
 $(SYNTH_DIR)/$(DESIGN).v: $(BUILD)/synth.hash
 	@mkdir -p $(SYNTH_DIR)
@@ -202,8 +213,10 @@ check_floorplan: $(BUILD)/global_place.odb
 check_place: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/place.def
 
-# targets of the continuous integration
-ci-function:
+# targets of the continuous integration; Rev C's sources are made first
+LEVEL_RTL := $(if $(filter l2_slice_revc,$(LEVEL)),$(REVC_DIR)/patch.log)
+
+ci-function: $(LEVEL_RTL)
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out build/ci/$(LEVEL)/signoff_function
 
 ci-flow: ci_checks check_floorplan
@@ -242,12 +255,13 @@ REVB_CHECKS := "python3 scripts/slvt_share.py $(REVB_FINAL).def" \
 # SIGNOFF_ARGS=--release applies the release bars, under which an open item fails
 SIGNOFF_ARGS ?=
 
-# both dies, each with both revisions; a die's failure does not stop the other's run
+# both dies, each with both revisions, then Rev C; a level's failure does not stop the others' runs
 signoff:
 	@failed=""; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || failed="$$failed $$level"; \
 	done; \
+	$(MAKE) --no-print-directory signoff-revc LEVEL=l2_slice_revc || failed="$$failed l2_slice_revc"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 signoff-level: route revb revb-synth
@@ -264,32 +278,51 @@ signoff-level: route revb revb-synth
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# the test command: every step runs, and the last line counts them
-CI_STEPS := ci-function ci-flow ci-equivalence ci-early ci-floorplan ci-scan ci-reset ci-fast-function ci-fast-early
+# Rev C, a layout of its own with the proof of its RTL against Rev B's
+REVC_CHECKS := "$(MAKE) --no-print-directory revc-proof" "$(MAKE) --no-print-directory revc-proof-selftest"
 
-# the 1.15 GHz die: its function checks at 870 ps, and its flow to placement with the early sign-off
-ci-fast-function:
-	$(MAKE) --no-print-directory ci-function LEVEL=l2_slice_fast
+signoff-revc: route
+	@failed=""; \
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS) $(REVC_CHECKS); do \
+	  echo "== $$check"; \
+	  $$check || failed="$$failed [$$check]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-ci-fast-early:
-	$(MAKE) --no-print-directory ci-flow ci-early LEVEL=l2_slice_fast
+# the test command: every step runs as STEP@LEVEL, and the last line counts them. The released dies share their RTL
+# and testbench, and make signoff rebuilds their layouts byte for byte, so CI runs their function checks once and
+# their early sign-off on the synthesized netlists; Rev C, whose layout is still open to change, runs the flow
+# through placement with its checks, equivalence and the proof against the Rev B RTL.
+CI_STEPS := ci-function@l2_slice ci-reset@l2_slice ci-synth-early@l2_slice ci-synth-early@l2_slice_fast \
+  ci-function@l2_slice_revc ci-reset@l2_slice_revc ci-flow@l2_slice_revc ci-equivalence@l2_slice_revc \
+  ci-early@l2_slice_revc ci-floorplan@l2_slice_revc ci-scan@l2_slice_revc ci-proof@l2_slice_revc
+
+# early sign-off of the synthesized netlist: constraints against the netlist, without a layout
+ci-synth-early: $(SYNTH_DIR)/$(DESIGN).v
+	signoff run signoff/$(LEVEL).toml --early $< --out build/ci/$(LEVEL)/signoff_synth_early
 
 # chains are stitched at global placement, so the scan check runs on that netlist
 ci-scan: $(BUILD)/global_place.odb
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD)/global_place.v
 	$(MAKE) --no-print-directory scan-shift-selftest NETLIST=$(BUILD)/global_place.v
 
-ci-reset: reset-xcheck reset-xcheck-selftest
+ci-reset: $(LEVEL_RTL)
+	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-selftest
+
+ci-proof: revc-proof revc-proof-selftest
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
-	    tail -n 3 build/ci/$$step.log; passed=$$((passed + 1)); \
+	  target=$${step%@*}; level=$${step#*@}; log=build/ci/$$target.$$level.log; \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target LEVEL=$$level > $$log 2>&1; then \
+	    tail -n 3 $$log; passed=$$((passed + 1)); verdict=passed; \
 	  else \
-	    tail -n 40 build/ci/$$step.log; echo "=== $$step FAILED"; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    tail -n 40 $$log; echo "=== $$step FAILED"; failed=$$((failed + 1)); failures="$$failures $$step"; verdict=FAILED; \
 	  fi; \
+	  echo "=== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
@@ -298,7 +331,7 @@ ci:
 model:
 	$(MAKE) -C model
 
-bench:
+bench: $(LEVEL_RTL)
 	signoff run signoff/$(LEVEL).toml --only design,bench --out build/bench/$(LEVEL)
 
 clean:

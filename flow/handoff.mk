@@ -1,4 +1,4 @@
-REVISIONS ?= l2_slice l2_slice_revb l2_slice_fast l2_slice_fast_revb
+REVISIONS ?= l2_slice l2_slice_revb l2_slice_fast l2_slice_fast_revb l2_slice_revc
 HANDOFF_WORK := build/handoff_work
 HANDOFF_CORNERS := SS FF
 HANDOFF_LIBS_SS = $(SLOW_LIBS)
