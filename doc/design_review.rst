@@ -156,7 +156,7 @@ The plan for the faster grade was read once more against the requirements, the p
 Review of the power recovery plan
 ---------------------------------
 
-The plan for a full-layer stepping of the 1.06 GHz die that recovers power (Rev C) was read against the requirements, the plan, the locked limits and the records and design of release 1.1, looking for faults against the budgets and limits and at mode changes. Its findings are numbered 21 to 25. Rev C itself is not built yet, so a finding whose cover is Rev C's own sign-off stays open until then.
+The plan for a full-layer stepping of the 1.06 GHz die that recovers power (Rev C) was read against the requirements, the plan, the locked limits and the records and design of release 1.1, looking for faults against the budgets and limits and at mode changes. Its findings are numbered 21 to 25. The plan was revised after the power baseline and read again, which added findings 26 to 29 below. The covers are the runs of ``runs/revc.rst``, and the sign-off of Rev C's final layout where a finding needs it.
 
 .. list-table::
    :header-rows: 1
@@ -171,24 +171,60 @@ The plan for a full-layer stepping of the 1.06 GHz die that recovers power (Rev 
      - Valid-based gating and held data are already in the released design (every queue and buffer entry and the T, D, E and C data registers have their own gates), and in the workload's hit window one request is accepted every cycle, so every stage is valid and nothing more would stop. A power goal set before a breakdown would rest on levers that yield little.
      - Serious
      - The levers are ranked anew (clock tree, sizing and threshold, internal hold delay cells, gating where none exists), and the goal on ``power_mw`` is set only after the breakdown of Rev B and the levers' measured yields.
-     - The breakdown and the lever trials of the power baseline record. Open until Rev C's goal is locked.
+     - The breakdown and the lever trials of the power baseline record, and Rev C's goal of 110.3 mW, locked after them. Closed.
    * - 22
      - Levers would be judged at SS before a route, while sign-off takes power at the typical corner over the whole workload run with extracted wires. At SS dynamic power is about 0.8 of its typical value and leakage at 100 C many times its value at 25 C.
      - Moderate
      - A flow power step at the typical corner over the whole workload run, calibrated on release 1.0's routed Rev B against sign-off's figure, and each candidate confirmed by the sign-off's power check on a routed layout.
-     - The calibration in the power baseline record. Confirmation on a routed Rev C layout stays open until Rev C.
+     - The calibration in the power baseline record, and Rev C's final layout: the step read 108.67 mW routed against sign-off's 108.3 mW (+0.34%). Closed.
    * - 23
      - The windows, the cap and the injection fields reset synchronously on the synchronized control reset. Gated by the write decode alone, they get no edge during a control reset, so a control reset would leave the windows enabled and the old cap.
      - Serious
      - A gated group with a synchronous reset takes the reset into its enable (load or in reset).
-     - The gating trial's patch follows the rule and passes the testbench's register and reset runs on its RTL. Open until the runs pass on Rev C's RTL and netlists.
+     - The patch's control register gate opens in every cycle of the control reset. The testbench's register and reset runs passed on Rev C's RTL and on its synthesized and final netlists in Rev C's sign-off. Closed.
    * - 24
      - Only 331 of release 1.0's 5,143 delay cells are port cells, placed before the clock tree behind each input buffer that loads two or more flops, so moving the port registers on the tree cannot remove them, and sign-off's port-skew bar leaves about 23 ps at SS.
      - Moderate
      - The port cells and port registers stay as released, and the internal classes (4,812 cells) are taken at their own causes.
-     - The breakdown of delay cells by cause and the hold-cell trial of the power baseline record. Open until Rev C's layout.
+     - Rev C keeps the port cells and port registers as released (331 port delay cells) and repairs hold only at the ends that miss: its internal hold cells fell from 4,254 in run c0 to 784 on the final layout. Closed.
    * - 25
      - A new level with its own RTL and layout would reach global placement, equivalence and the early sign-off only in ``make signoff`` if CI took only its function checks, and CI already ran 9 steps in 16 to 21 minutes against its 20-minute aim.
      - Moderate
      - CI takes Rev C like any level within its 20-minute aim, and the fast die's function step, which runs the same RTL and bench as the 1.06 GHz die's, moves to ``make signoff``.
-     - Open until Rev C joins CI.
+     - CI takes Rev C's function checks, its flow through placement with the floorplan, scan and CI checks, equivalence, early sign-off and the proof, and each step's time is recorded. See finding 28 for the time.
+
+Review of the revised power plan
+--------------------------------
+
+After the power baseline the plan was revised (the goal set from the measured levers, the macro clocks left ungated, the data path's repair buffers added) and read again against the same documents. Its findings are numbered 26 to 29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - A goal of 110.0 mW needed 2.06 mW with the spread between builds, while the levers measured alone gave 1.02 and 0.82 mW, 1.84 mW only if they added. They overlap, the hold lever's yield came with hold 0.7 ps over the repair's margin, and the yields were read on an extraction with 6.3% more capacitance than sign-off's.
+     - Serious
+     - The locked goal is what the levers support less the spread (110.3 mW), and a tenth of the design's own power (109.6 mW) is the aim, which needs the data path's repair buffers.
+     - Rev C's sign-off: ``power_mw`` 108.3 mW, under both, with each lever's yield in the combination by class in ``runs/revc.rst``. Closed.
+   * - 27
+     - Of the macro views' 41.66 mW, the clock pins and leakage (41.48 mW) are constant with the clocks ungated, but 0.17 mW is input-pin power that moves with the activity on the macros' inputs.
+     - Moderate
+     - The input-pin power counts toward the goal like any pin's, and only the ungated clock pins and leakage are constant.
+     - Each Rev C run's macro figure beside the design's own in ``runs/revc.rst``. Closed.
+   * - 28
+     - CI ran 18 min 48 s and once 21 min, and Rev C adds synthesis, placement, checks, equivalence and an early sign-off, at least 2.5 minutes.
+     - Moderate
+     - The released dies' steps are cut to one function step for the shared RTL and testbench and early sign-offs on the synthesized netlists, since ``make signoff`` rebuilds their layouts byte for byte, and each step's time is recorded.
+     - CI timed on a clean checkout with an empty home folder (``runs/revc.rst``).
+   * - 29
+     - Gated by the write decode alone, the window copies in ``persist_policy`` keep the old base and limit after a control reset alone, and the locked testbench has no such case.
+     - Moderate
+     - A gated copy of a register with a reset loads on every write to its source and in every cycle of its reset, and Rev C's RTL is proved equal to Rev B's at the ports of each changed unit.
+     - The proof of Rev C's RTL against Rev B's (``make revc-proof``) and its failure on a patch that leaves the reset out of the copies' enable (``make revc-proof-selftest``).
+

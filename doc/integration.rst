@@ -17,12 +17,12 @@ Speed grades
 
 The block is built as two dies from the same RTL. ``l2_slice`` is the 1.06 GHz die of release 1.0, and ``l2_slice_fast`` is the 1.15 GHz die, a base-layer stepping with a layout of its own. Both dies have the same outline, pins and pin order and the same cycle behaviour, so one footprint and one top-level route serve either grade. They differ in their clocks, port budgets and SRAM power estimates.
 
-================= ========= =========== ============= ========================================================
+================= ========= =========== ============= ==========================================================================
 Die               Grade     ``clk``     ``ctl_clk``   Revisions
-================= ========= =========== ============= ========================================================
-``l2_slice``      1.06 GHz  943 ps      1,886 ps      ``l2_slice`` (Rev A), ``l2_slice_revb`` (Rev B)
+================= ========= =========== ============= ==========================================================================
+``l2_slice``      1.06 GHz  943 ps      1,886 ps      ``l2_slice`` (Rev A), ``l2_slice_revb`` (Rev B), ``l2_slice_revc`` (Rev C)
 ``l2_slice_fast`` 1.15 GHz  870 ps      1,740 ps      ``l2_slice_fast`` (Rev A), ``l2_slice_fast_revb`` (Rev B)
-================= ========= =========== ============= ========================================================
+================= ========= =========== ============= ==========================================================================
 
 The views of a revision belong to its die only. The timing models, parasitics, netlist and layout of the two dies are not interchangeable, and a chip built for one grade must take every view from a revision of that grade's die.
 
@@ -79,10 +79,27 @@ STATUS bit 17                   reads 0                                       wa
 
 Each revision has its own set of views below. The timing models of a die's two revisions differ in the set-state logic only.
 
+Rev C of the 1.06 GHz die is a full-layer stepping with Rev B's behaviour at every port, a layout of its own and lower power. It drops in where ``l2_slice_revb`` sits: the outline, pins, pin order, clocks, resets, port budgets, function-mode and shift-mode constraints and SRAM power estimates are those of the 1.06 GHz die, and ``make handoff-check`` finds its abstract's face and pin order equal to Rev A's. Its sign-off (run c5, commit 088a756) reads 108.31 mW on the workload against 111.86 mW for Rev B, setup +38.6 ps at SS and hold +7.0 ps at FF. Its timing models differ from Rev B's, so a chip that takes Rev C must take every view from ``build/l2_slice_revc/handoff/``:
+
+========================================================= ============== ============== ==============
+Arc (Rev C, models of commit 088a756)                     SS (ps)        FF (ps)        Rev B, SS / FF
+========================================================= ============== ============== ==============
+``clk`` to ``xbar_rsp_valid``, earliest and latest        494.0, 746.1   280.1, 430.1   504.3, 576.6 /
+                                                                                        282.7, 334.7
+``clk`` clock tree path, earliest and latest              241.0, 380.1   154.1, 233.2   256.2, 379.3 /
+                                                                                        165.8, 231.6
+``xbar_req_valid`` setup to ``clk``                       45.0           4.4            31.8 / -0.9
+``xbar_req_valid`` hold to ``clk``                        279.1          172.7          282.6 / 172.9
+Minimum period, ``clk`` and ``ctl_clk``                   923.7, 1210.7  643.5, 649.3   903.9, 1201.7 /
+                                                                                        651.0, 645.7
+========================================================= ============== ============== ==============
+
+The latest clock-to-output of ``xbar_rsp_valid`` is 169 ps later at SS than Rev B's, and still within the port's budget, which sign-off checks with the same constraints.
+
 Hand-off views
 --------------
 
-The views of each revision are written by ``make handoff`` into ``build/<revision>/handoff/`` from the final database in ``build/<revision>/final/``, for each of the four revisions in the table of speed grades. The die of a revision is taken from its name, and every name that begins with ``l2_slice_fast`` is the 1.15 GHz die's. A revision whose final database is not there yet is skipped with a message. Each view is made again only when the content of its inputs changes. ``make handoff`` takes the final database as it stands, so ``make route`` (or the Rev B stage) must have run first.
+The views of each revision are written by ``make handoff`` into ``build/<revision>/handoff/`` from the final database in ``build/<revision>/final/``, for each of the five revisions in the table of speed grades. The die of a revision is taken from its name, and every name that begins with ``l2_slice_fast`` is the 1.15 GHz die's. A revision whose final database is not there yet is skipped with a message. Each view is made again only when the content of its inputs changes. ``make handoff`` takes the final database as it stands, so ``make route`` (or the Rev B stage) must have run first.
 
 ==================== =================================== ==========================================================================
 View                 File                                How it is made

@@ -137,6 +137,46 @@ Each row is one run of the flow. Setup slack is at SS and hold at FF (at SS for 
      - 0
      - see power_baseline.rst
      - not recorded
+   * - c0
+     - Rev C level from the Rev B RTL, no levers (base)
+     - routed GDS, no sign-off
+     - +29.6 (flow)
+     - 0
+     - +9.0 (FF, flow)
+     - 115
+     - 0
+     - see revc.rst
+     - not recorded
+   * - c1 to c4
+     - Rev C: flow levers with stand-in gating (c1), write data per channel (c2), way-mux selects (c3), the patch (c4); tree slew drawn from 66 to 72 ps
+     - clock tree, two of c4 routed
+     - +3.7 to +20.4 (flow, tree); +24.5, +16.0 (flow, routed)
+     - 0
+     - +7.0, +7.1 (FF, flow, routed)
+     - not recorded
+     - 0
+     - see revc.rst
+     - not recorded
+   * - c5
+     - Rev C at commit 088a756 (tree slew 72 ps, hold margin 8 ps), whole sign-off with ``--record``
+     - routed GDS, whole sign-off
+     - +38.6
+     - 0
+     - +7.0 (FF)
+     - 1,215 (0 edges short)
+     - 0
+     - 47,754 placed
+     - 8,669
+   * - c6 to c10
+     - Rev C with one lever taken out in turn (tree, sizing, hold, gating, data path)
+     - routed GDS, no sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - 121 to 1,750
+     - 0
+     - see revc.rst
+     - not recorded
 
 Records
 -------
@@ -149,6 +189,7 @@ Records
 * ``fast_die.rst``: the 1.15 GHz die, from release 1.0's layout timed at 870 ps to the final layout (f1 to f4), its gate lists, loop limit and frozen exception list.
 * ``fast_paths.rst``: the five worst setup and hold paths of the 1.15 GHz die's final layout.
 * ``power_baseline.rst``: the power step and its calibration, the breakdown of both dies' Rev B power, and the lever trials p1 to p5.
+* ``revc.rst``: Rev C, the power stepping of the 1.06 GHz die: its base, the levers alone and in the combination, the data path's repair buffers, the tree draws, the final layout's sign-off and power by class, and the proof against the Rev B RTL.
 * ``release_1_0.rst`` and ``release_1_1.rst``: the release runs.
 
-``signoff.csv`` holds the figures that run r3 (Rev A) and the Rev B run on its layout recorded, and those of the 1.15 GHz die's sign-off runs on f4 and its Rev B, which later sign-off runs are compared with.
+``signoff.csv`` holds the figures that run r3 (Rev A) and the Rev B run on its layout recorded, those of the 1.15 GHz die's sign-off runs on f4 and its Rev B, and those of Rev C's run c5, which later sign-off runs are compared with.

@@ -59,3 +59,18 @@ l2_slice_revb,setup_slack_ns,0.045505
 l2_slice_revb,synth_cells,36229
 l2_slice_revb,timed_endpoints,61595
 l2_slice_revb,wire_length_um,816475
+l2_slice_revc,bench_hit_gbps,33.934
+l2_slice_revc,bench_read_hit_cycles,6
+l2_slice_revc,cell_area_um2,8668.74
+l2_slice_revc,core_area_um2,84292.7
+l2_slice_revc,die_area_um2,86822.1
+l2_slice_revc,excepted_endpoints,1927
+l2_slice_revc,exceptions,10
+l2_slice_revc,hold_slack_ns,0.006991
+l2_slice_revc,max_delays_ns,12.829
+l2_slice_revc,period_ns,0.943
+l2_slice_revc,power_mw,108.306
+l2_slice_revc,setup_slack_ns,0.038589
+l2_slice_revc,synth_cells,36752
+l2_slice_revc,timed_endpoints,61639
+l2_slice_revc,wire_length_um,891846

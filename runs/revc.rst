@@ -1,0 +1,207 @@
+Rev C
+=====
+
+Rev C is the power stepping of the 1.06 GHz die (``LEVEL=l2_slice_revc``). Its RTL is the Rev B RTL with the power patch ``eco/revc_rtl.patch`` (``make revc-rtl``), and its layout is built by the flow with ``flow/l2_slice_revc.settings.tcl`` on the outline, pins and constraints of the 1.06 GHz die. This record holds the runs that built it (c0 to c5), the levers' yields alone and in the combination, and its sign-off. Power is the flow's power step (``make power``) on the workload run unless it says sign-off, after the clock tree with wires estimated from the placement or on the routed layout with the flow's SPEF. The step reads 0.32% over sign-off on release 1.0's routed Rev B (``power_baseline.rst``). Setup is the flow's worst slack at SS and hold its worst slack at FF, in function mode, unless it says sign-off.
+
+Base
+----
+
+Run c0 builds the Rev B RTL unchanged as a level of its own, with the outline of the 1.06 GHz die and none of the levers (the flow's released settings), so that every lever is judged against a layout built the same way. Synthesis of the Rev B RTL drops ``u_victim_select.victim_marked``, which only Rev A's metal ECO uses, so Rev C's list of nets that a later metal ECO needs leaves it out.
+
+======================================= ========== ========== ========== ==========
+c0, Rev B RTL as a level of its own     After tree Routed     Setup      Hold
+======================================= ========== ========== ========== ==========
+Power (mW)                              111.62     112.11     +29.6 ps   +9.0 ps
+======================================= ========== ========== ========== ==========
+
+The figures are the same at 4 and 8 threads.
+
+Levers
+------
+
+Each lever is written into the flow or the patch as the power baseline record measured it alone (trials p1 to p4), and the data path's repair buffers, which no trial reached, are taken at their cause.
+
+============================================== ================================================================ =====================================
+Lever                                          Where                                                            Alone (routed, mW)
+============================================== ================================================================ =====================================
+Clock tree's leaf slew target 55 to 72 ps      ``clock_max_slew`` in the Rev C settings                         -0.57 (p1, at 70 ps)
+SLVT to LVT by slack, the repair's recovery    ``vt_swap_guard``, ``recover_power``, ``flow/vt_swap.tcl``       -0.46 (p2)
+Hold repair of the ends that miss only,        ``hold_repair_ends``, ``route_estimates_from_rules``,            -0.43 (p3)
+extraction rules at global route               ``route_hold_anew``
+Gating of the registers without a gate         the patch (``ctl_regs``, ``persist_policy``, ``data_path``,      -0.82 (p4)
+                                               ``tag_pipe``)
+Write data held per channel                    the patch (``data_path``)                                        -1.07
+Way-mux select loaded on reads only            the patch (``data_path``)                                        -0.95 (on top of the channel split)
+============================================== ================================================================ =====================================
+
+The flow's levers are settings that the released dies leave off, and with them in the scripts the 1.06 GHz die rebuilt its netlist and final DEF byte for byte. The hold repair's own option and the estimate hook stand in ``tools/``. The routed layout keeps 7 ps of hold at FF in place of the 4 ps margin of the released repair: a block's hold can read up to 6 ps worse in the chip's flat timing than alone, and the flow read hold 0.1 ps over sign-off on release 1.0 (8.9 against 8.8 ps), which is rounded up to 1 ps.
+
+Data path
+---------
+
+The repair buffers that feed ``u_data_path`` draw 4.00 mW in the step on release 1.0's routed Rev B (3.97 mW in sign-off). Each buffer was followed upstream to the cell that drives its tree and downstream to the pins that the tree serves, with the toggle rate of the tree's root in the workload's activity and the wire capacitance of the flow's SPEF (a one-off script, not kept):
+
+=========================================== ======== ====== ======= ====== ======== ==========
+Group (driver to loads)                     mW       trees  buffers rate   fF/tree  ends/tree
+=========================================== ======== ====== ======= ====== ======== ==========
+A write data to the eight data macros       3.201    256    1,561   0.386  75.2     8
+B way-mux select (``e_way``)                0.189    3      160     0.296  534      1,072
+C way mux and read data to C                0.098    321    449     0.057  31.8     3.6
+D ``d_data`` to ``e_data`` and encoders     0.106    85     167     0.387  9.8      9.3
+E macro address and enables                 0.141    16     76      0.362  58.1     7.8
+F merge, write-back and C-stage fan-out     0.174    99     236     0.253  32.1     19.9
+G other data-path logic                     0.093    257    542     0.152  8.0      12.8
+=========================================== ======== ====== ======= ====== ======== ==========
+
+Group A is four fifths of the class. ``d_data`` loads on every access, reads included, and on a read it takes the request's data field, which the crossbar drives with data that the slice ignores, so the write data bus toggles 0.387 times a bit and cycle while writes take 47.5% of cycles, and 0.150 of those toggles fall in cycles without a write. Every write also reaches the four macros of the channel that is not written. The bus needs buffers for its span: its drivers sit west of the array, and each bit runs about 70 um to the west channel, 84 um along it to the second macro row and about 100 um over the macros to the east channel (1,359 of its 1,561 buffers stand in the west channel). The patch gives each channel of four macros its own copy of the write data, held at zero except in a write to that channel. A macro stores its write data only with its enable and write enable high, and in those cycles the copy equals the shared bus, so nothing at the ports changes.
+
+Group B and C follow from ``e_way``, which the E payload register loads on every valid operation, while the way mux is read only through the C read register. The patch gives the mux a select of its own for each channel and a channel select, loaded only for a read of that channel's ways, so writes and reads of the other channel leave the select, the mux and the long wires to the C read register still.
+
+========================================== ============= ============= ============= =========================
+Data path change, on the Rev B RTL         After tree    Routed        Random test   Class, routed
+========================================== ============= ============= ============= =========================
+Write data per channel                     -1.38, -1.35  -1.07         -0.58         buffers feeding
+                                                                                     ``u_data_path`` -1.56
+Way-mux select on reads, on top            -0.85, -0.75  -0.95         -1.88         buffers -0.48, logic -0.11
+========================================== ============= ============= ============= =========================
+
+The two figures after the tree are two draws (slew targets 70 and 69 ps). Each change passed the locked testbench, and a side-by-side run of the changed and the Rev B RTL in 70 runs (ten tests and random seeds 1 to 60) compared all 23 outputs in 1,957,384 cycles without a difference, and found differences on deliberately broken copies (a channel bit inverted, a select loaded for the wrong channel, selects loaded on writes).
+
+Clock tree draws
+----------------
+
+The tree builder's buffer count and power jump between slew targets a picosecond apart, so the target was drawn from 66 to 72 ps on three versions of the RTL, with the gates in place, each built to the clock tree at 8 threads and read by the step:
+
+========================================= ======= ======= ======= ======= ======= ======= =======
+Run, RTL (power after tree, mW)           66      67      68      69      70      71      72
+========================================= ======= ======= ======= ======= ======= ======= =======
+c2: trial gating, write data per channel  108.48  108.78  108.42  109.14  108.60  108.56  108.42
+c3: c2 with the way-mux select            108.03          108.23          108.22          107.91
+c4: the patch                             108.94  108.56  108.46          108.79  109.04  108.35
+========================================= ======= ======= ======= ======= ======= ======= =======
+
+At 72 ps the tree drew 567 to 590 buffers and 2.90 to 2.94 mW in all three, the least of each set, where other targets drew up to 1,099 buffers and 3.69 mW. The routed layouts of c4 at 68 and 72 ps read the same power (108.67 mW), and 72 ps kept more setup (+24.5 against +16.0 ps), so Rev C takes 72 ps. Runs c1 to c3 used the gating patch of trial p4 as a stand-in while the patch was written, and their layouts are not kept.
+
+Levers in the combination
+-------------------------
+
+Each lever was taken out of the combination in turn (runs c6 to c10, routed, the first Rev C layout c5a as the combination), so that its yield is what it gives with the others in place. The data path's two changes were taken out together. Classes in mW by ``scripts/power_classes.py``:
+
+=========================================== ======== ======== ======== ======== ======== ======== ==========
+Class                                       c0 base  c5a all  no tree  no        no hold  no       no data
+                                                                       sizing             gating   path
+=========================================== ======== ======== ======== ======== ======== ======== ==========
+Total (step, routed)                        112.109  108.666  108.928  108.705  108.811  109.323  110.691
+Macros' Liberty power                       41.679   41.771   41.782   41.771   41.771   41.679   41.775
+Clock tree                                  3.304    2.842    3.184    2.844    2.849    2.981    3.071
+Clock gates                                 0.091    0.119    0.144    0.119    0.119    0.084    0.120
+Flops                                       7.475    6.999    6.987    6.999    7.001    7.569    6.866
+Hold delay cells                            0.379    0.080    0.089    0.083    0.345    0.092    0.089
+Port delay cells and port buffers           0.767    0.764    0.768    0.763    0.753    0.782    0.770
+Repair buffers                              5.762    3.828    3.743    3.853    3.847    3.675    5.618
+of which feeding ``u_data_path``            3.964    2.203    2.190    2.222    2.250    2.097    4.067
+Logic                                       4.531    4.140    4.108    4.152    4.003    4.343    4.259
+Hold delay cells (count)                    4,254    1,077    1,152    1,108    4,411    1,160    1,223
+Clock tree buffers (count)                  834      590      845      590      590      558      633
+=========================================== ======== ======== ======== ======== ======== ======== ==========
+
+====================================== ============ ================ ==================================================
+Lever                                  Alone (mW)   In the           Where the combination takes it (mW)
+                                                    combination (mW)
+====================================== ============ ================ ==================================================
+Clock tree slew target                 -0.57 (p1)   -0.26            clock tree -0.34, clock gates -0.03
+SLVT to LVT and power recovery         -0.46 (p2)   -0.04            repair buffers -0.03, logic -0.01
+Hold repair of missed ends             -0.43 (p3)   -0.15            hold delay cells -0.27, logic +0.14
+Register gating                        -0.82 (p4)   -0.66            flops -0.57, clock tree -0.14, logic -0.20,
+                                                                     repair buffers +0.15, macros +0.09
+Data path (write data, way-mux select) -2.02         -2.03            repair buffers -1.79 (-1.86 feeding
+                                       (one after                    ``u_data_path``), logic -0.12, clock tree -0.23,
+                                       the other)                    flops +0.13
+All, against c0                                     -3.44            repair buffers -1.93, flops -0.48, clock tree
+                                                                     -0.46, logic -0.39, hold cells -0.30
+====================================== ============ ================ ==================================================
+
+The sizing lever gives little here. With the register gating and the data path changes, synthesis and repair leave few SLVT cells with slack (1,328 of 47,754 on the final layout, against 5,789 on release 1.0's), and the power recovery finds less to take. The hold lever's saving in cells is partly spent by the repair's logic, and the tree lever's saving is half of its yield alone, as expected where the new gates already take leaves off the ungated tree that p1 thinned. The gating's flops saving (0.57 mW) is close to p4's (0.90 mW after the tree, less the tree that p4 drew deeper), and the register gating moves the macros' input-pin power up by 0.09 mW, as p4 did (+0.10 mW), which was not traced. The data path changes hold their yield in the combination.
+
+Final layout
+------------
+
+Run c5 is ``make route LEVEL=l2_slice_revc THREADS=8`` at commit 088a756, whose RTL and settings are run c4's at 72 ps with a hold margin of 8 ps on the routed layout. The first layout at that slew (c5a, margin 7 ps) passed every sign-off check but read hold 5.8 ps at FF, on the path from ``axil_wdata[19]`` to ``u_ctl_regs.window_size[103]``, where the flow read 7.5 ps: the flow's wires on that port path differ from sign-off's by 1.7 ps, against 0.1 ps on release 1.0's worst path. The repair's margin was raised to 8 ps (6 ps kept in sign-off for the chip's flat timing, 2 ps for the flow's difference), and c5 reads 7.0 ps in sign-off.
+
+======================================== ============ ============ ==================================
+Figure                                   c0 (Rev B    c5, Rev C    Limit
+                                         RTL, base)
+======================================== ============ ============ ==================================
+Setup at SS, function mode               +29.6 (flow) +38.6        >= 0
+Setup at SS, shift mode                  not run      +4.64 ns     >= 0
+Hold at FF, both modes                   +9.0 (flow)  +7.0         >= 0
+Set-state loop at SS (own check)         not run      44.0 ps      >= 0 (a setup path in Rev C)
+Global-route overflow (tracks)           115          1,215        0 edges short of tracks
+Router violations                        0            0            0
+Hold delay cells, internal and port      4,254, 331   1,115, 331
+Clock tree buffers                       834          590
+SLVT share of cells                      not run      2.8%         <= 28%
+Power, step routed (mW)                  112.11       108.67
+Power, sign-off (mW)                     not run      108.31       goal <= 110.3, aim 109.6
+======================================== ============ ============ ==================================
+
+The step read 108.67 mW against sign-off's 108.31 mW (+0.33%), as on release 1.0's Rev B (+0.32%). After the clock tree it read 108.35 mW. In the workload's hit window the step reads 108.84 mW.
+
+Sign-off of c5 (``signoff run signoff/l2_slice_revc.toml --record``, 33 minutes): SIGNOFF PASS with 28 checks. Its figures are recorded in ``signoff.csv``. Excerpt:
+
+::
+
+  PASS  bench        16 of 16 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  power        4 of 4 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+          note: survivor 107 (control): .../revc/rtl/tag_pipe.sv:308: 'issue_access | fill_issue' stuck at 1
+  PASS  drc          3 of 3 items passed
+  PASS  goals        4 of 4 items passed
+  figures: bench_hit_gbps=33.934 bench_read_hit_cycles=6 synth_cells=36752 die_area_um2=86822 power_mw=108.31
+    setup_slack_ns=0.038589 hold_slack_ns=0.006991
+  SIGNOFF PASS l2_slice_revc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Static IR drop is 1.53% on VDD and 1.72% on VSS. The own checks of ``make signoff`` passed on c5: SLVT share 2.8%, floorplan and scan (8 chains of 1,730 to 1,731 flops, 0 faults), spares 3.42% of cell area in the 1.06 GHz die's mix, scan shift through every chain, the four-state reset of Rev C's RTL, and the set-state loop check with its self-test.
+
+The worst setup paths at SS and hold paths at FF in sign-off (ps):
+
+===== ================================================ ===================================================
+Slack End                                              Start
+===== ================================================ ===================================================
+38.6  ``u_miss_buffer.u_entries.credit[1]``            ``u_tag_pipe.u_sector_state.u_macro/rdata_out[59]``
+39.7  ``u_victim_select.count[8]``                     ``u_tag_pipe.t_addr[6]``
+41.0  ``u_victim_select.count[6]``                     ``u_tag_pipe.u_sector_state.u_macro/rdata_out[1]``
+43.6  ``u_miss_buffer.u_entries.out_entry[228]``       ``u_data_path.c_read_data[234]``
+44.4  ``u_tag_pipe.t_qualify``                         ``u_tag_pipe.u_replay.head_onehot[1]``
+7.0   ``u_miss_buffer...g_entry[4].stored[97]/SI``     ``u_miss_buffer...g_entry[4].stored[138]`` (hold)
+7.2   ``u_data_path.c_data[151]``                      ``u_data_path.e_data[151]`` (hold)
+7.2   ``u_ctl_regs.event_copy[0]``                     ``u_ctl_regs.event_toggle[0]`` (hold)
+===== ================================================ ===================================================
+
+No new gate's enable is among them. The set-state loop (44.0 ps by the loop check) is the tag macro's read data into the victim count and the policy, as in Rev B.
+
+The global routes overflow the router's reserve by 1,215 tracks, against 115 in c0, with no edge short of tracks. The congestion lies west of the array's top (x 120 to 137 um, y 173 to 192 um), where the two channels' copies of the write data leave their gates beside the miss buffer's data, and the run without the data path changes (c10) had 121. Detailed routing cleared it with no violation.
+
+Macros and the design's own power
+---------------------------------
+
+The macros' clock pins draw 1.345 pJ at each edge of each of their 14 clock pins at 943 ps, 39.94 mW, and with their leakage (1.55 mW) 41.48 mW, the same in every run while the macro clocks stay ungated. The rest of the macros' row is their input pins and their read data wires, which move with the activity:
+
+=============================== ============ ============ ============ =============
+Run (step, routed, mW)          Macros' row  Clock pins   Input pins   Design's own
+                                             and leakage  and wires
+=============================== ============ ============ ============ =============
+c0, Rev B RTL                   41.679       41.484       0.195        22.43
+c5, Rev C                       41.771       41.484       0.287        18.90
+=============================== ============ ============ ============ =============
+
+The design's own power is the total less the fixed estimates of the limits (48 mW) and the macros' row, and Rev C takes 3.53 mW (15.7%) off it. The macros' input pins and wires rise by 0.09 mW, as in trial p4.
+
+Random traffic
+--------------
+
+On the testbench's random-traffic run (``+test=random +seed=1 +revision=B``), by the step on the routed layouts, release 1.0's Rev B reads 110.95 mW and Rev C 106.42 mW (-4.53 mW). The figure is reported and not judged. The data path's changes yield more there than on the workload, because random traffic reads and writes all eight ways.
