@@ -70,7 +70,7 @@ reset-xcheck: $(CLOCK_GATE_CELL)
 
 # a reset synchronizer without its asynchronous reset leaves the outputs unknown
 reset-xcheck-selftest: $(CLOCK_GATE_CELL)
-	@if ( $(call reset_xcheck,$(patsubst rtl/reset_sync.sv,tests/cases/reset_sync_dropped.sv,$(CHECK_RTL_FILES)),reset_sync_dropped) ) > /dev/null; then \
+	@if ( $(call reset_xcheck,$(patsubst %/reset_sync.sv,tests/cases/reset_sync_dropped.sv,$(CHECK_RTL_FILES)),reset_sync_dropped) ) > /dev/null; then \
 	  echo "reset xcheck selftest: FAIL, the design without reset passed"; exit 1; fi
 	@grep -E '^FAIL .* is [xz] after' $(CHECKS_DIR)/reset_sync_dropped.log | head -3 | grep . || \
 	  { echo "reset xcheck selftest: FAIL, the check failed for another reason"; tail -20 $(CHECKS_DIR)/reset_sync_dropped.log; exit 1; }
