@@ -165,7 +165,7 @@ Sign-off of c5 (``signoff run signoff/l2_slice_revc.toml --record``, 33 minutes)
     setup_slack_ns=0.038589 hold_slack_ns=0.006991
   SIGNOFF PASS l2_slice_revc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Static IR drop is 1.53% on VDD and 1.72% on VSS. The own checks of ``make signoff`` passed on c5: SLVT share 2.8%, floorplan and scan (8 chains of 1,730 to 1,731 flops, 0 faults), spares 3.42% of cell area in the 1.06 GHz die's mix, scan shift through every chain, the four-state reset of Rev C's RTL, and the set-state loop check with its self-test.
+Static IR drop is 1.53% on VDD and 1.72% on VSS. Coverage is 100% of lines and branches, and the mutants are caught 30 of 30 and 19 of 20 in control logic; the survivor is the released one, the T data register's gate enable stuck at 1, whose effect is power alone. Two mutants fell on lines that the patch adds (a T field register and a window copy, each counted at its new clocked block), and both were caught. No mutant was drawn in a new gate's enable, and the locked testbench has no case that tells a gated register's held value from a reloaded one, since no port reads it in those cycles, so a gate enable stuck at 1 would survive as the released one does. The own checks of ``make signoff`` passed on c5: SLVT share 2.8%, floorplan and scan (8 chains of 1,730 to 1,731 flops, 0 faults), spares 3.42% of cell area in the 1.06 GHz die's mix, scan shift through every chain, the four-state reset of Rev C's RTL, and the set-state loop check with its self-test.
 
 The worst setup paths at SS and hold paths at FF in sign-off (ps):
 
@@ -205,3 +205,36 @@ Random traffic
 --------------
 
 On the testbench's random-traffic run (``+test=random +seed=1 +revision=B``), by the step on the routed layouts, release 1.0's Rev B reads 110.95 mW and Rev C 106.42 mW (-4.53 mW). The figure is reported and not judged. The data path's changes yield more there than on the workload, because random traffic reads and writes all eight ways.
+
+Not run or not checked
+----------------------
+
+* Rev C has been signed off alone, not in a release run with the four released configurations, and release 1.2 is not made.
+* The testbench is locked as released, so Rev C adds no case to it. It has no case for a control reset alone after a window is set and enabled, which a window copy that misses the reset would fail (design review finding 29), and no case that reads a gated register in a cycle in which its gate was closed. The testbench's own list of what it does not check is locked with it, so these are listed here.
+* The power figures of the levers alone come from single builds, and a tree or repair drawn again moves the total by up to 0.5 mW after the tree and about 0.2 mW routed. The levers in the combination were each taken out once.
+* The congestion west of the array's top was not taken at its cause (the placement of the write data's channel gates), because detailed routing cleared it.
+* The macros' power is read from the kit's abstract views, which charge the clock pins at every edge, and the fixed estimates of the limits stand for the macros' own power.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit a285693, with an empty build link and an empty home folder, while nothing else ran on the machine but one sign-off check, took 15 min 58 s:
+
+=================================== ========== ==========
+Step                                Time (s)   Verdict
+=================================== ========== ==========
+``ci-function`` (1.06 GHz die)      368        passed
+``ci-reset`` (1.06 GHz die)         1          passed
+``ci-synth-early`` (1.06 GHz die)   58         passed
+``ci-synth-early`` (1.15 GHz die)   58         passed
+``ci-function`` (Rev C)             300        passed
+``ci-reset`` (Rev C)                2          failed
+``ci-flow`` (Rev C)                 33         passed
+``ci-equivalence`` (Rev C)          11         passed
+``ci-early`` (Rev C)                121        passed
+``ci-floorplan`` (Rev C)            3          passed
+``ci-scan`` (Rev C)                 3          passed
+``ci-proof`` (Rev C)                0          failed
+=================================== ========== ==========
+
+The reset check's self-test replaced only ``rtl/reset_sync.sv`` with its broken copy, so on Rev C's patched copy it ran the real synchronizer and failed as it must; the self-test now replaces the file in any folder (commit a586a0b). The proof's targets were not in that commit.
