@@ -378,6 +378,45 @@ AO21x1           1       ``overlap_q | (walk_request & walk_busy)``, in place of
 
 The gate lists above are those of the 1.06 GHz die. The 1.15 GHz die has lists of its own (see Speed grade 1.15 GHz).
 
+Rev C
+-----
+
+Rev C is a full-layer power stepping of the 1.06 GHz die. It has Rev B's function, the 1.06 GHz die's outline, pins, pin order, clocks, port budgets and constraints, and a layout of its own. Its RTL is the Rev B RTL with a power patch. Its ports, its control registers and its behaviour at the ports equal Rev B's in every cycle. Only the cycles in which internal registers load, the values of internal buses in cycles that carry nothing on them, and five flops that hold the way mux's selects and one that times the window copies' load are new.
+
+Gated registers
+~~~~~~~~~~~~~~~
+
+Registers that Rev B clocks in every cycle get clock gates, each enabled by its registers' load condition:
+
+================================ ======================================================= ==========================================================
+Gate                             Registers                                               Enable
+================================ ======================================================= ==========================================================
+``u_ctl_regs.u_read_gate``       control read data                                       ``read_accept``
+``u_ctl_regs.u_register_gate``   windows, cap and injection fields                       a window, cap or injection write, or the control reset
+``u_persist_policy.u_copy_gate`` window copies (base and limit)                          ``window_copy_load``: a base or size write, or the control
+                                                                                         reset, in the cycle before
+``u_data_path.u_arm_gate``       armed injection position                                ``inject_arm``
+``u_tag_pipe.u_t_address_gate``  T address, compare copies, evict tag, ``t_last``,       an access or evict read issues
+                                 ``t_qualify``
+``u_tag_pipe.u_t_field_gate``    T set, sector, way, id, poison and fill flags           an operation that writes the state or carries data issues
+``u_tag_pipe.u_forward_gate``    forward register                                        an operation that writes the state is at T
+``u_tag_pipe.u_d_field_gate``    D way, set, sector, id, response, evict and miss         an access, evict read, fill or write-back is at T
+                                 addresses
+``u_tag_pipe.u_hold_gate``       partial-write set holds                                 ``t_partial``
+================================ ======================================================= ==========================================================
+
+A gated group with a synchronous reset takes the reset into its enable, so the gate opens in every cycle of that reset: no ASAP7 scan flop has an asynchronous reset, and a control reset alone must still clear the windows and set the cap to 512. A gated copy of a register with a reset loads at every edge at which its source can change, after every write to its source and in every cycle of the source's reset, so that the window copies never keep an old window after a control reset. Every new gate takes ``scan_en`` as its test enable, like the released gates, and each enable comes from flops or short logic, because it is timed against the gate's clock, which arrives earlier than its flops'.
+
+Data path
+~~~~~~~~~
+
+Each channel of four data macros gets its own copy of the write data, held at zero except in a write to one of its macros. A macro stores its write data only with its enable and write enable high, and in those cycles the copy equals the shared write data. The way mux takes its selects from registers of its own, one pair for each channel and a channel select, which load only for a read of that channel's ways, in the same cycle and from the same way as ``e_way``, so the C read register captures the same word. ``e_way`` keeps its other readers.
+
+Macro clocks
+~~~~~~~~~~~~
+
+Every macro clock stays ungated, as in Rev B. The specification gives each macro's power as a fixed estimate, and a real macro's enable already stops its own internal clock, while the kit's abstract views charge their clock pins at every edge whatever the enable. A gate on a macro clock would remove power in sign-off that silicon would not save, and it would put a gate into the data macros' enable path, the slice's longest.
+
 Speed grade 1.15 GHz
 --------------------
 
