@@ -237,4 +237,4 @@ Step                                Time (s)   Verdict
 ``ci-proof`` (Rev C)                0          failed
 =================================== ========== ==========
 
-The reset check's self-test replaced only ``rtl/reset_sync.sv`` with its broken copy, so on Rev C's patched copy it ran the real synchronizer and failed as it must; the self-test now replaces the file in any folder (commit a586a0b). The proof's targets were not in that commit.
+The reset check's self-test replaced only ``rtl/reset_sync.sv`` with its broken copy, so on Rev C's patched copy it ran the real synchronizer and failed as it must; the self-test now replaces the file in any folder (commit a586a0b), and ``ci-reset`` on Rev C then passed on the same clean clone at commit 89576fd. The proof's targets are not in the repository yet, so ``ci-proof`` still fails, and CI cannot pass until they land; without them it takes about 16 minutes.
