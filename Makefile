@@ -66,6 +66,7 @@ include tools/tools.mk
 include tools/checks.mk
 include eco/revb.mk
 include eco/revc.mk
+include eco/revc_proof.mk
 include flow/handoff.mk
 include eco/layout.mk
 include eco/frozen.mk
@@ -310,7 +311,8 @@ ci-scan: $(BUILD)/global_place.odb
 ci-reset: $(LEVEL_RTL)
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-selftest
 
-ci-proof: revc-proof revc-proof-selftest
+# the whole proof takes about 12 minutes, over CI's aim, so CI runs its self-test and make signoff the proof
+ci-proof: revc-proof-selftest
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; failures=""; \

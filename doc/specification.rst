@@ -405,7 +405,7 @@ Gate                             Registers                                      
 ``u_tag_pipe.u_hold_gate``       partial-write set holds                                 ``t_partial``
 ================================ ======================================================= ==========================================================
 
-A gated group with a synchronous reset takes the reset into its enable, so the gate opens in every cycle of that reset: no ASAP7 scan flop has an asynchronous reset, and a control reset alone must still clear the windows and set the cap to 512. A gated copy of a register with a reset loads at every edge at which its source can change, after every write to its source and in every cycle of the source's reset, so that the window copies never keep an old window after a control reset. Every new gate takes ``scan_en`` as its test enable, like the released gates, and each enable comes from flops or short logic, because it is timed against the gate's clock, which arrives earlier than its flops'.
+A gated group with a synchronous reset takes the reset into its enable, so the gate opens in every cycle of that reset: no ASAP7 scan flop has an asynchronous reset, and a control reset alone must still clear the windows and set the cap to 512. A gated copy of a register with a reset takes its source one edge late, so its gate opens at the edge after every write to its source and after every cycle of the source's reset. Without the reset in that enable the window copies would keep the old window after a control reset alone. Every new gate takes ``scan_en`` as its test enable, like the released gates, and each enable comes from flops or short logic, because it is timed against the gate's clock, which arrives earlier than its flops'.
 
 Data path
 ~~~~~~~~~
