@@ -206,11 +206,26 @@ Random traffic
 
 On the testbench's random-traffic run (``+test=random +seed=1 +revision=B``), by the step on the routed layouts, release 1.0's Rev B reads 110.95 mW and Rev C 106.42 mW (-4.53 mW). The figure is reported and not judged. The data path's changes yield more there than on the workload, because random traffic reads and writes all eight ways.
 
+Proof against the Rev B RTL
+---------------------------
+
+``make revc-proof`` proves Rev C's RTL equal to the Rev B RTL at the ports of each unit that the patch changes, from a first reset of 4 cycles with both resets free after it (``eco/proof/README.rst``). Each unit is proved inside ``l2_slice``, with the other units and the macros cut at their pins. Data ports that Rev C holds in cycles that carry nothing are compared only under their qualifier (the D fields under ``d_valid`` or ``d_miss``, the register files' write address and data under their write enable, each data macro's write data under its enable and write enable). The equivalence checker was tried first and was inconclusive on three of the units (``tools/revc_proof_attempts.txt``), so the proof runs on the open formal tools.
+
+============ ================================ ================================= ==========
+Unit         Modules                          Method                            Verdict
+============ ================================ ================================= ==========
+control      ``ctl_regs``, ``persist_policy`` bounded model check, depth 20     pass
+data_path    ``data_path``                    induction, depth 6                pass
+tag_pipe     ``tag_pipe``, ``victim_select``  induction, depth 6                pass
+============ ================================ ================================= ==========
+
+``make revc-proof-selftest`` applies ``tests/cases/revc_copy_reset_missing.patch``, which leaves the control reset out of the window copies' load, and the control proof fails on it with a counterexample at step 4. The control pair's induction did not end within 25 minutes in three tries, so it is decided only to 20 cycles, against the 12 cycles that the README derives from the control reset and the window copies' load. The proof assumes that Rev C's five new way-mux select flops power up with the value of ``e_way``. Without that, the C read register holds other unread data than Rev B's until the first read, and that this never reaches a port is argued, not proved. The whole proof took 13 min 47 s through ``make revc-proof`` on the committed patch (control 232 s, data path 199 s, tag pipe 396 s), over CI's aim, so ``make signoff`` runs it and CI runs only the self-test (6 s).
+
 Not run or not checked
 ----------------------
 
 * Rev C has been signed off alone, not in a release run with the four released configurations, and release 1.2 is not made.
-* The testbench is locked as released, so Rev C adds no case to it. It has no case for a control reset alone after a window is set and enabled, which a window copy that misses the reset would fail (design review finding 29), and no case that reads a gated register in a cycle in which its gate was closed. The testbench's own list of what it does not check is locked with it, so these are listed here.
+* The testbench is locked as released, so Rev C adds no case to it. It has no case for a control reset alone after a window is set and enabled, which a window copy that misses the reset would fail (design review finding 29; the proof covers it to 20 cycles), and no case that reads a gated register in a cycle in which its gate was closed. The testbench's own list of what it does not check is locked with it, so these are listed here.
 * The power figures of the levers alone come from single builds, and a tree or repair drawn again moves the total by up to 0.5 mW after the tree and about 0.2 mW routed. The levers in the combination were each taken out once.
 * The congestion west of the array's top was not taken at its cause (the placement of the write data's channel gates), because detailed routing cleared it.
 * The macros' power is read from the kit's abstract views, which charge the clock pins at every edge, and the fixed estimates of the limits stand for the macros' own power.
@@ -237,4 +252,4 @@ Step                                Time (s)   Verdict
 ``ci-proof`` (Rev C)                0          failed
 =================================== ========== ==========
 
-The reset check's self-test replaced only ``rtl/reset_sync.sv`` with its broken copy, so on Rev C's patched copy it ran the real synchronizer and failed as it must; the self-test now replaces the file in any folder (commit a586a0b), and ``ci-reset`` on Rev C then passed on the same clean clone at commit 89576fd. The proof's targets are not in the repository yet, so ``ci-proof`` still fails, and CI cannot pass until they land; without them it takes about 16 minutes.
+The reset check's self-test replaced only ``rtl/reset_sync.sv`` with its broken copy, so on Rev C's patched copy it ran the real synchronizer and failed as it must; the self-test now replaces the file in any folder (commit a586a0b), and ``ci-reset`` on Rev C then passed on the same clean clone at commit 89576fd. The proof's targets landed after that run, and ``ci-proof`` now runs the proof's self-test, so CI takes about 16 minutes; the CI run of the final commit was not timed on a clean clone.
