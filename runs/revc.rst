@@ -233,23 +233,25 @@ Not run or not checked
 CI
 --
 
-``.ci/run`` on a clean clone of commit a285693, with an empty build link and an empty home folder, while nothing else ran on the machine but one sign-off check, took 15 min 58 s:
+``.ci/run`` on a clean clone of commit f598a55, with an empty build link and an empty home folder, passed its 12 steps in 19 min 16 s. It ran on 7 of the machine's 15 cores (``taskset -c 8-14``, CI's own 8 threads) while release 1.2's run held the other 8, so the time is an upper bound for a machine of its own:
 
 =================================== ========== ==========
 Step                                Time (s)   Verdict
 =================================== ========== ==========
-``ci-function`` (1.06 GHz die)      368        passed
-``ci-reset`` (1.06 GHz die)         1          passed
-``ci-synth-early`` (1.06 GHz die)   58         passed
-``ci-synth-early`` (1.15 GHz die)   58         passed
-``ci-function`` (Rev C)             300        passed
-``ci-reset`` (Rev C)                2          failed
-``ci-flow`` (Rev C)                 33         passed
+``ci-function`` (1.06 GHz die)      414        passed
+``ci-reset`` (1.06 GHz die)         2          passed
+``ci-synth-early`` (1.06 GHz die)   67         passed
+``ci-synth-early`` (1.15 GHz die)   61         passed
+``ci-function`` (Rev C)             397        passed
+``ci-reset`` (Rev C)                1          passed
+``ci-flow`` (Rev C)                 38         passed
 ``ci-equivalence`` (Rev C)          11         passed
-``ci-early`` (Rev C)                121        passed
-``ci-floorplan`` (Rev C)            3          passed
-``ci-scan`` (Rev C)                 3          passed
-``ci-proof`` (Rev C)                0          failed
+``ci-early`` (Rev C)                144        passed
+``ci-floorplan`` (Rev C)            4          passed
+``ci-scan`` (Rev C)                 7          passed
+``ci-proof`` (Rev C)                10         passed
 =================================== ========== ==========
 
-The reset check's self-test replaced only ``rtl/reset_sync.sv`` with its broken copy, so on Rev C's patched copy it ran the real synchronizer and failed as it must; the self-test now replaces the file in any folder (commit a586a0b), and ``ci-reset`` on Rev C then passed on the same clean clone at commit 89576fd. The proof's targets landed after that run, and ``ci-proof`` now runs the proof's self-test, so CI takes about 16 minutes; the CI run of the final commit was not timed on a clean clone.
+Rev C's steps take 10 min 12 s of it, and the two function steps 13 min 31 s. The ``SCAN SHIFT FAIL`` and reset ``FAIL`` lines in the log are the self-tests' broken copies failing as they must.
+
+An earlier run, on a clean clone of commit a285693 with the machine nearly idle, took 15 min 58 s. Its ``ci-reset`` on Rev C failed, because the reset check's self-test replaced only ``rtl/reset_sync.sv`` with its broken copy and so ran the real synchronizer on Rev C's patched copy; the self-test now replaces the file in any folder (commit a586a0b). ``ci-proof`` had no target yet in that run.
