@@ -226,5 +226,5 @@ After the power baseline the plan was revised (the goal set from the measured le
      - Gated by the write decode alone, the window copies in ``persist_policy`` keep the old base and limit after a control reset alone, and the locked testbench has no such case.
      - Moderate
      - A gated copy of a register with a reset loads on every write to its source and in every cycle of its reset, and Rev C's RTL is proved equal to Rev B's at the ports of each changed unit.
-     - The proof of Rev C's RTL against Rev B's (``make revc-proof``): the control pair to a bounded depth of 20 cycles, the data path and tag pipe by induction, and its failure with a counterexample at step 4 on a patch that leaves the reset out of the copies' enable (``make revc-proof-selftest``). Open while the control pair is bounded.
+     - The proof of Rev C's RTL against Rev B's (``make revc-proof``): every changed unit by induction, the control pair with a lemma that ties each copy to its source while no load is pending, and its failure with a counterexample at step 4 on a patch that leaves the reset out of the copies' enable (``make revc-proof-selftest``). Closed.
 

@@ -7,11 +7,10 @@ REVC_PROOF_TIMEOUT ?= 1500
 REVC_PROOF_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(MACRO_LIBS)
 REVC_PROOF_BAD_PATCH := tests/cases/revc_copy_reset_missing.patch
 
-# how each unit is decided: by induction of the given depth, or by bounded model checking to the depth
-# that the README derives
+# each unit is decided by induction of the given depth
 REVC_PROOF_data_path := prove 6
 REVC_PROOF_tag_pipe := prove 6
-REVC_PROOF_control := bmc 20
+REVC_PROOF_control := prove 6
 
 # the RTL files of Rev C in the design file's order, and the same names in another folder
 REVC_PROOF_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design_revc.json"))["files"] if not f.startswith("rtl/models/")))')
@@ -28,10 +27,8 @@ for side in golden candidate; do \
     { tail -5 $$dir/$$side.log; echo "revc proof: $(1) FAIL, the $$side netlist was not made"; exit 1; }; \
 done; \
 case "$$method" in \
-  prove\ *|bmc\ *) \
-    mode=$${method% *}; depth=$${method#* }; \
-    case $$mode in prove) engine="smtbmc yices"; how="induction, depth $$depth" ;; \
-                   *) engine="abc bmc3"; how="bounded model check, depth $$depth" ;; esac; \
+  prove\ *) \
+    mode=prove; depth=$${method#* }; engine="smtbmc yices"; how="induction, depth $$depth"; \
     PROOF_GOLDEN=$$dir/golden/l2_slice.il PROOF_CANDIDATE=$$dir/candidate/l2_slice.il PROOF_OUT=$$dir/miter.il \
       PROOF_RESET_CYCLES=$(REVC_PROOF_RESET_CYCLES) yosys -q -l $$dir/miter.log -y eco/proof/miter.py > /dev/null 2>&1 || \
       { tail -5 $$dir/miter.log; echo "revc proof: $(1) FAIL, no miter"; exit 1; }; \

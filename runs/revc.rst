@@ -214,18 +214,24 @@ Proof against the Rev B RTL
 ============ ================================ ================================= ==========
 Unit         Modules                          Method                            Verdict
 ============ ================================ ================================= ==========
-control      ``ctl_regs``, ``persist_policy`` bounded model check, depth 20     pass
+control      ``ctl_regs``, ``persist_policy`` induction, depth 6                pass
 data_path    ``data_path``                    induction, depth 6                pass
 tag_pipe     ``tag_pipe``, ``victim_select``  induction, depth 6                pass
 ============ ================================ ================================= ==========
 
-``make revc-proof-selftest`` applies ``tests/cases/revc_copy_reset_missing.patch``, which leaves the control reset out of the window copies' load, and the control proof fails on it with a counterexample at step 4. The control pair's induction did not end within 25 minutes in three tries, so it is decided only to 20 cycles, against the 12 cycles that the README derives from the control reset and the window copies' load. The proof assumes that Rev C's five new way-mux select flops power up with the value of ``e_way``. Without that, the C read register holds other unread data than Rev B's until the first read, and that this never reaches a port is argued, not proved. The whole proof took 13 min 47 s through ``make revc-proof`` on the committed patch (control 232 s, data path 199 s, tag pipe 396 s), over CI's aim, so ``make signoff`` runs it and CI runs only the self-test (6 s).
+``make revc-proof-selftest`` applies ``tests/cases/revc_copy_reset_missing.patch``, which leaves the control reset out of the window copies' load, and the control proof fails on it with a counterexample at step 4.
+
+The first form of the proof, in release 1.2's run, decided the control pair only by a bounded check to 20 cycles, because its induction did not end within 25 minutes. In the induction step ``window_copy_load``, which has no twin in Rev B, and the copies' relation to their sources were free. A lemma now states that while no load is pending each copy of Rev C equals what its Rev B twin loads at the next edge, and with it the induction passes from depth 5. The lemma is an assertion of the proof, proved with the rest.
+
+The first form also assumed that Rev C's five new way-mux select flops power up as ``e_way`` makes them. They now power up free. The C read register then holds other garbage than Rev B's until the first read, and it reaches ``rsp_data`` in cycles without ``rsp_push``, which the response buffer ignores, so that port is compared only with ``rsp_push``. The data path unit instead assumes that an operation at D which takes the read data at C (a partial write, an evict entry, a response with data that is not a fill) also reads the data macro at D, as the specification's section Issue to data path defines and the tag pipe sets. That rule is assumed, not proved, because the tag pipe's unit cuts ``req_queue``, which makes a partial write's flag. A copy of the data path whose channel-1 select never loads still fails the proof with a counterexample at step 6, so the rule leaves the selects checked.
+
+``make revc-proof revc-proof-selftest`` on commit 7bf4f05 with the changed proof files took 10 min 58 s on three cores beside the release run: control 49 s, data path 154 s, tag pipe 445 s, self-test 9 s. ``make signoff`` runs both targets. CI runs only the self-test, to keep within its 20-minute aim.
 
 Not run or not checked
 ----------------------
 
 * Rev C has been signed off alone, not in a release run with the four released configurations, and release 1.2 is not made.
-* The testbench is locked as released, so Rev C adds no case to it. It has no case for a control reset alone after a window is set and enabled, which a window copy that misses the reset would fail (design review finding 29; the proof covers it to 20 cycles), and no case that reads a gated register in a cycle in which its gate was closed. The testbench's own list of what it does not check is locked with it, so these are listed here.
+* The testbench is locked as released, so Rev C adds no case to it. It has no case for a control reset alone after a window is set and enabled, which a window copy that misses the reset would fail (design review finding 29; the proof covers it by induction), and no case that reads a gated register in a cycle in which its gate was closed. The testbench's own list of what it does not check is locked with it, so these are listed here.
 * The power figures of the levers alone come from single builds, and a tree or repair drawn again moves the total by up to 0.5 mW after the tree and about 0.2 mW routed. The levers in the combination were each taken out once.
 * The congestion west of the array's top was not taken at its cause (the placement of the write data's channel gates), because detailed routing cleared it.
 * The macros' power is read from the kit's abstract views, which charge the clock pins at every edge, and the fixed estimates of the limits stand for the macros' own power.

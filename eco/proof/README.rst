@@ -11,12 +11,12 @@ Each unit is proved inside ``l2_slice`` itself, so the patch's wiring at the top
 ==================== =================================== ============================== ==========
 Unit                 Modules kept                        Method                         Time
 ==================== =================================== ============================== ==========
-control              ``ctl_regs``, ``persist_policy``    bounded model check, depth 20  174 s
-data_path            ``data_path``                       induction, depth 6             170 s
-tag_pipe             ``tag_pipe``, ``victim_select``     induction, depth 6             352 s
+control              ``ctl_regs``, ``persist_policy``    induction, depth 6             49 s
+data_path            ``data_path``                       induction, depth 6             154 s
+tag_pipe             ``tag_pipe``, ``victim_select``     induction, depth 6             445 s
 ==================== =================================== ============================== ==========
 
-The window copies in ``persist_policy`` take their enable from ``ctl_regs``, so the two are proved together at their outer ports. ``victim_select`` closes a loop with ``tag_pipe`` inside T (``allocate``, the victim and the next marks are functions of ``tag_pipe``'s outputs in the same cycle), so it is proved with ``tag_pipe``. Cut apart, ``tag_pipe`` would see allocations with no access at T. Its clearing walk (``clearing``, ``clear_set``) is taken from free inputs, of which the 64 cycles of the walk after a core reset are one case, so the proof need not wait them out. Times were taken on this machine, one unit at a time, and the whole target took 11 min 37 s, the self-test 5 s.
+The window copies in ``persist_policy`` take their enable from ``ctl_regs``, so the two are proved together at their outer ports. ``victim_select`` closes a loop with ``tag_pipe`` inside T (``allocate``, the victim and the next marks are functions of ``tag_pipe``'s outputs in the same cycle), so it is proved with ``tag_pipe``. Cut apart, ``tag_pipe`` would see allocations with no access at T. Its clearing walk (``clearing``, ``clear_set``) is taken from free inputs, of which the 64 cycles of the walk after a core reset are one case, so the proof need not wait them out. Times were taken on this machine by ``make revc-proof revc-proof-selftest``, one unit at a time on three cores while other jobs ran beside it. Both targets together took 10 min 58 s, the self-test 9 s of it.
 
 Claim
 -----
@@ -25,7 +25,8 @@ The proof runs on ``clk`` alone. ``ctl_clk`` is made from ``clk`` by a gate that
 
 * The synchronized resets as they reach the unit (``rst_sync_n``, ``ctl_rst_sync_n``, ``core_rst_ctl_sync_n``) are low for the first 4 cycles of ``clk`` (2 of ``ctl_clk``, half the specification's minimum) and free in every cycle after them.
 * ``scan_en`` is held low, as in function mode.
-* Every flop of Rev B powers up with the value of the Rev C flop of the same name, and Rev C's flops power up free. The claim is thus that each power-up of Rev C acts as one of Rev B. Rev C's five way-mux select flops, which Rev B lacks, power up as the selects that ``e_way`` makes, because otherwise the C read register would hold other garbage than Rev B's until the first read.
+* Every flop of Rev B powers up with the value of the Rev C flop of the same name, and Rev C's flops power up free. The claim is thus that each power-up of Rev C acts as one of Rev B. The flops that Rev B lacks (``window_copy_load`` and the five way-mux selects) power up free as well.
+* In the ``data_path`` unit, an operation at D that takes the read data at C also reads the data macro at D (``d_access`` set, ``d_access_write`` clear). These operations are a partial write (``d_merge``), an evict entry (``d_evict``) and a response with data that is not a fill (``d_rsp`` and ``d_rsp_data`` without ``d_fill``). The specification defines those signals so (Issue to data path), and ``tag_pipe`` sets them so (``next_access``, ``next_access_write``). The rule is assumed, not proved. The ``tag_pipe`` unit cannot check it, because a partial write's flag is made from its mask in ``req_queue``, which that unit cuts.
 * From the end of the first reset, every output of the unit is compared in every cycle, and so is every flop of Rev B with its Rev C twin (the lemmas below), which makes the claim inductive.
 
 A port that Rev C holds while its valid or enable is low is compared only while that qualifier, itself compared in every cycle, is high:
@@ -40,7 +41,20 @@ Port                                                            Compared when   
 ``waddr_in``, ``wdata_in`` of ``u_sector_state``,               ``wen_in``                   the register file writes only with ``wen_in``
 ``waddr_in`` of ``u_policy_state``
 ``wd_in`` of each data macro                                    ``ce_in & we_in``            the macro stores ``wd_in`` only when enabled for a write
+``rsp_data`` of ``u_rsp_buffer``                                ``rsp_push``                 the response FIFO writes an entry only with ``rsp_push``
 =============================================================== ============================ ===============================================================
+
+Power-up of the way-mux selects
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the five selects free at power-up, the proof fails at cycle 4 in the C read register (``c_read_data``). If ``e_read`` powers up high and a select powers up unlike ``e_way``, the first edge of the first reset loads ``c_read_data`` from another way in Rev C than in Rev B. Both values are garbage, because no read has been made, but they differ until the first read after the reset reaches C. That read reloads the register in both revisions from the same way, because Rev C's selects load with ``e_way`` for every read.
+
+The difference can reach a port of the unit in two ways, and neither brings it to a port of ``l2_slice`` in a cycle in which that port carries data:
+
+* ``rsp_data`` follows the corrected read data whenever ``c_rsp_data`` is set and ``c_fill`` is clear, and these payload flops have no reset. A counterexample shows it at cycle 4 with ``rsp_push`` low. The response FIFO ignores ``rsp_data`` then, so the port is compared only with ``rsp_push`` (table above).
+* An operation at C that takes the read data without having read at D would pass the garbage on with its push. Without the rule, a counterexample shows it at cycle 6, as a response with data behind a write access. ``tag_pipe`` makes no such operation (Claim, above), so the rule excludes it.
+
+The C read register's own comparison is qualified by ``c_read`` (Lemmas, below).
 
 Lemmas
 ------
@@ -57,28 +71,23 @@ Flops                                                               Compared whe
 ``forward_sector``, ``forward_policy``                              ``t_forward``
 ``forward_tag``                                                     ``t_tag_forward``
 D fields                                                            as their ports above
+``c_read_data``                                                     ``c_read``
 =================================================================== ====================================================================
 
-The window copies are compared in every cycle: after the first reset, which loads them twice, Rev C's copies equal Rev B's even in the cycle in which a load is pending.
+``c_read_data`` loads for a read in both revisions, and ``c_read`` is set in the cycle after that load. It is compared only then, because it holds power-up garbage of each revision until the first read (see Power-up of the way-mux selects). Every reader at C takes it only for an operation that read at D.
+
+The window copies are compared in every cycle: after the first reset, which loads them twice, Rev C's copies equal Rev B's even in the cycle in which a load is pending. While ``window_copy_load`` is low, each copy of Rev C is also compared with what Rev B's copy loads at its next edge (``base`` with ``window_base``, ``limit`` with ``window_base`` plus ``window_size``). Every write of a window's base or size and every cycle of the control reset sets ``window_copy_load`` at the edge that changes the source, so a copy with no load pending is up to date.
 
 Depths
 ------
 
 An induction proof of depth 6 holds for any number of cycles. Its depth covers the first reset (4 cycles) and the two cycles that tie a D or T field to the operation that loaded it.
 
-The control pair is checked to 20 cycles of ``clk`` (10 of ``ctl_clk``), because its induction did not end within 25 minutes in three tries. The depth comes from the longest chain that can make a flop of Rev C differ from its twin. The control registers and the read data load under the same conditions in both revisions, so a fault in them shows at the first write, read or reset edge after the first reset. A copy of Rev C can only differ after a change of its source that is not followed by a load, and every change is a write or a reset. The copies and ``window_copy_load`` depend on the last change alone, and the load does not depend on the values written, so two changes back to back are the most that interact:
+Without the copy lemma, the control pair's induction had not ended within 25 minutes at depth 20, an induction of depth 8 was still in its solver when stopped after 2 minutes, and ``abc pdr`` gave no verdict within 20 minutes. In the induction step every flop of Rev B is tied to its twin, but two things are free. ``window_copy_load`` has no twin, and nothing ties the copies to their sources. A state with no load pending and copies that differ from ``window_base`` and ``window_base`` plus ``window_size`` lets Rev B's copies reload at the next control edge while Rev C's hold, and an induction of depth 3 fails from exactly such a state. That state cannot be reached, but the solver has to show it by going back over two control edges through both revisions' adders. The copy lemma states the fact in one cycle, and the induction then ends in under a minute.
 
-=========================================== ================
-Step                                        Control cycles
-=========================================== ================
-first reset                                 2
-AXI4-Lite write handshake, first change     2
-reset right behind it, second change        1
-copy load that follows, compared            1
-Total                                       6, 12 of ``clk``
-=========================================== ================
+The induction of the control pair passes from depth 5 and fails at 4 and below. The proof's own counter of the first reset is also free in the induction step, so a window of 4 cycles can be a first reset that starts from unrelated states of the two revisions, with no comparison in it. The control reset, which the counter forces, does not clear the read data, so the two revisions then differ at the first compared cycle. Depth 6 is kept for every unit.
 
-The check goes to 20 cycles, 4 control cycles more. The self-test's fault shows at cycle 4.
+The self-test's fault fails the base case at cycle 4, the first compared cycle, in the copy lemma and the comparison of the copies.
 
 Why not the team's equivalence checker
 --------------------------------------
@@ -92,7 +101,7 @@ Files
     Reads one revision's RTL, cuts the other units and the macros, makes ``ctl_clk`` from ``clk``, masks the qualified ports and writes a gate-level netlist.
 
 ``miter.py``
-    Joins the two netlists, turns clock gates into enables, holds the first reset, powers Rev B up as Rev C and adds the comparisons and lemmas.
+    Joins the two netlists, turns clock gates into enables, holds the first reset, powers Rev B up as Rev C, adds the data path's read rule and adds the comparisons and lemmas.
 
 ``proof.sby``
     The job, filled in by ``eco/revc_proof.mk`` with the unit's method and depth.

@@ -19,6 +19,7 @@ QUALIFIED = {
     "u_tag_pipe.forward_tag": "u_tag_pipe.t_tag_forward",
     "u_tag_pipe.d_miss_kind": "u_tag_pipe.d_miss",
     "u_tag_pipe.d_miss_addr": "u_tag_pipe.d_miss",
+    "u_data_path.c_read_data": "u_data_path.c_read",
 }
 for field in ("t_write", "t_full", "t_addr", "t_compare_tag", "t_evict_tag", "t_last", "t_qualify"):
     QUALIFIED["u_tag_pipe." + field] = T_ACCESS_OR_EVICT
@@ -27,12 +28,11 @@ for field in ("t_set", "t_sector", "t_sector_onehot", "t_way", "t_id", "t_poison
 for field in ("d_way", "d_set", "d_sector", "d_rsp_data", "d_id", "d_fill_err", "d_evict_addr", "d_poison"):
     QUALIFIED["u_tag_pipe." + field] = "u_tag_pipe.d_valid"
 
-# Rev C's way-mux select flops, which Rev B lacks, power up as the selects that e_way makes
-ALIKE = {("u_data_path.e_read_channel", 0): ("u_data_path.e_way", 2),
-         ("u_data_path.e_channel_select", 0): ("u_data_path.e_way", 0),
-         ("u_data_path.e_channel_select", 1): ("u_data_path.e_way", 1),
-         ("u_data_path.e_channel_select", 2): ("u_data_path.e_way", 0),
-         ("u_data_path.e_channel_select", 3): ("u_data_path.e_way", 1)}
+# Rev C's copies, each compared with what its Rev B twin loads at the next edge while no load of the copy is pending
+CURRENT = {
+    "u_persist_policy.base": "~u_ctl_regs.window_copy_load",
+    "u_persist_policy.limit": "~u_ctl_regs.window_copy_load",
+}
 
 
 def fail(message):
@@ -173,6 +173,28 @@ if held == 0:
     fail("no synchronized reset reaches the unit")
 top.fixup_ports()
 
+# an operation that takes the read data at C reads the data macro at D, as tag_pipe sets it (specification,
+# Issue to data path). Cut from tag_pipe, data_path would otherwise pass on the C read register as it was before
+# the first read, which differs between the revisions once Rev C's way-mux selects power up free.
+operation = dict((name, top.wire(ident("in_u_tag_pipe." + name))) for name in
+                 ("d_valid", "d_access", "d_access_write", "d_rsp", "d_rsp_data", "d_fill", "d_merge", "d_evict"))
+if all(port is not None for port in operation.values()):
+    def logic(kind, *inputs):
+        result = top.addWire(ys.IdString("$auto$read_at_d_%d" % len(top.wires_)), 1)
+        getattr(top, "add" + kind)(ys.IdString("$auto$read_at_d_cell_%d" % len(top.cells_)), *inputs,
+                                   ys.SigSpec(result))
+        return ys.SigSpec(result)
+
+    bit = dict((name, ys.SigSpec(port)) for name, port in operation.items())
+    read_response = logic("And", logic("And", bit["d_rsp"], bit["d_rsp_data"]), logic("Not", bit["d_fill"]))
+    takes_read = logic("And", bit["d_valid"], logic("Or", logic("Or", bit["d_merge"], bit["d_evict"]),
+                                                      read_response))
+    reads = logic("And", bit["d_access"], logic("Not", bit["d_access_write"]))
+    rule = top.addCell(ident("proof_read_at_d"), ys.IdString("$assume"))
+    rule.setPort(ident("A"), logic("Or", logic("Not", takes_read), reads))
+    rule.setPort(ident("EN"), done)
+    print("miter: an operation that takes the read data at C reads at D")
+
 # Rev B powers up as Rev C: each flop of Rev B holds its Rev C twin's value in the first cycle, also
 # where its enable keeps it from loading at the first edge
 flops = {}
@@ -183,6 +205,7 @@ for cell in top.cells_.values():
             flops[(bit.wire.name.str(), bit.offset)] = (cell, bit)
 shared = 0
 pairs = []
+loads = {}
 for (name, offset), (cell, bit) in sorted(flops.items(), key=lambda item: item[0]):
     side = next((prefix for prefix in ("\\gold.", "$flatten\\gold.") if name.startswith(prefix)), None)
     if side is None:
@@ -193,6 +216,7 @@ for (name, offset), (cell, bit) in sorted(flops.items(), key=lambda item: item[0
     pairs.append((name[len(side):], bit, twin[1]))
     clock = cell.getPort(ident("C" if cell.type.str() == "$_DFF_P_" else "CLK"))
     data = cell.getPort(ident("D"))
+    loads[(name[len(side):], offset)] = data
     raw = top.addWire(ys.IdString("$auto$power_up_raw_%d" % shared), 1)
     top.addMux(ys.IdString("$auto$power_up_mux_%d" % shared), ys.SigSpec(raw), ys.SigSpec(twin[1], 1),
                ys.SigSpec(first_cycle), ys.SigSpec(bit, 1))
@@ -205,20 +229,6 @@ for (name, offset), (cell, bit) in sorted(flops.items(), key=lambda item: item[0
     top.addDff(ys.IdString("$auto$power_up_reg_%d" % shared), clock, data, ys.SigSpec(raw))
     shared += 1
 print("miter: %d flop bits of Rev B power up as their Rev C twins" % shared)
-for (name, offset), (source, source_offset) in ALIKE.items():
-    entry = flops.get(("\\gate." + name, offset))
-    if entry is None:
-        continue
-    cell, bit = entry
-    raw = top.addWire(ys.IdString("$auto$power_up_alike_raw_%d" % shared), 1)
-    if cell.type.str() != "$_DFF_P_":
-        fail("%s of Rev C is gated" % name)
-    cell.setPort(ident("Q"), ys.SigSpec(raw))
-    top.addMux(ys.IdString("$auto$power_up_alike_mux_%d" % shared), ys.SigSpec(raw),
-               ys.SigSpec(flops[("\\gate." + source, source_offset)][1], 1), ys.SigSpec(first_cycle),
-               ys.SigSpec(bit, 1))
-    shared += 1
-    print("miter: %s[%d] of Rev C powers up as %s[%d]" % (name, offset, source, source_offset))
 
 # lemmas that make the claim inductive: every flop of Rev B equals its twin in Rev C, and one that
 # Rev C holds while Rev B loads equals it whenever its readers' qualifier is set
@@ -281,6 +291,31 @@ for key, bits in sorted(groups.items(), key=lambda item: item[0] or ""):
     check.setPort(ident("EN"), done)
     print("miter: lemma %s on %d flop bits%s" % (key or "of equal registers", len(bits),
                                                  " under " + QUALIFIED[key] if key else ""))
+    lemmas += 1
+
+# a copy that Rev C loads one edge after each change of its source is up to date while no load is pending. Stated
+# here, this spares the induction a search back to the last change of the source, which it did not finish.
+for register, condition in sorted(CURRENT.items()):
+    bits = [(bit, loads[(name[len("\\gate."):], offset)]) for (name, offset), (cell, bit) in sorted(flops.items())
+            if name.startswith("\\gate.") and name[len("\\gate."):] == register]
+    if not bits:
+        continue
+    copy_side = ys.SigSpec()
+    load_side = ys.SigSpec()
+    for bit, data in bits:
+        copy_side.append(ys.SigSpec(bit, 1))
+        load_side.append(data)
+    equal = top.addWire(ys.IdString("$auto$lemma_current_equal_%d" % lemmas), 1)
+    top.addEq(ys.IdString("$auto$lemma_current_eq_%d" % lemmas), copy_side, load_side, ys.SigSpec(equal))
+    unqualified = top.addWire(ys.IdString("$auto$lemma_current_off_%d" % lemmas), 1)
+    top.addNot(ys.IdString("$auto$lemma_current_off_cell_%d" % lemmas), qualifier(condition), ys.SigSpec(unqualified))
+    holds = top.addWire(ys.IdString("$auto$lemma_current_holds_%d" % lemmas), 1)
+    top.addOr(ys.IdString("$auto$lemma_current_holds_cell_%d" % lemmas), ys.SigSpec(unqualified), ys.SigSpec(equal),
+              ys.SigSpec(holds))
+    check = top.addCell(ident("lemma_current_" + register.replace(".", "_")), ys.IdString("$assert"))
+    check.setPort(ident("A"), ys.SigSpec(holds))
+    print("miter: lemma %s of Rev C on %d flop bits equals its Rev B twin's next load under %s"
+          % (register, len(bits), condition))
     lemmas += 1
 
 # nothing is compared during the first reset

@@ -26,7 +26,8 @@ UNITS = {
         "free": [],
         "qualified": dict([("u_data_path.u_data_ram_%d.u_macro.wd_in" % way,
                             "u_data_path.u_data_ram_%d.u_macro.ce_in & u_data_path.u_data_ram_%d.u_macro.we_in"
-                            % (way, way)) for way in range(8)]),
+                            % (way, way)) for way in range(8)]
+                          + [("u_rsp_buffer.rsp_data", "u_rsp_buffer.rsp_push")]),
     },
     "tag_pipe": {
         "keep": ["tag_pipe", "victim_select"],
