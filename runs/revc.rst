@@ -227,13 +227,37 @@ The first form also assumed that Rev C's five new way-mux select flops power up 
 
 ``make revc-proof revc-proof-selftest`` on commit 7bf4f05 with the changed proof files took 10 min 58 s on three cores beside the release run: control 49 s, data path 154 s, tag pipe 445 s, self-test 9 s. ``make signoff`` runs both targets. CI runs only the self-test, to keep within its 20-minute aim.
 
+Global-route overflow
+---------------------
+
+After release 1.2's commit, the overflow of run c5 was traced and a fix tried on scratch builds (runs o0 to o7, ``make global_route LEVEL=l2_slice_revc THREADS=4`` from commit 7bf4f05 with a changed copy of the flow, each a single build). o0, the unchanged flow, reproduced c5's global route exactly. Of its 1,215 tracks, 696 lie in the gap between the top of ``u_data_ram_2`` (y 170.7 um) and the notch (y 192.5 um), x 120 to 137 um, through which every route from the die's west side to the miss buffer and the notch's pins passes.
+
+Synthesis makes the channel copies of the write data into 512 two-input gates. Global placement puts both channels' gates at x 74 to 90 um, beside their sources and west of the check-bit macro, because the regions of the way-mux channels and the miss buffer leave them no nearer room. Both copies of a bit then run east side by side, over the macros or through the gap, and add about 1,700 um of horizontal route there, where the released die's shared bus took 189 um. The gap also keeps the miss buffer's cells at the released density (36% of its area).
+
+=============================================== ============= ==================== ==================
+Figure at global route                          o0, as c5     o5, gap at 20%       o1, gates in the
+                                                                                   west channel
+=============================================== ============= ==================== ==================
+Overflow over the reserve (tracks)              1,215         194                  268
+Overflow in the gap (tracks)                    696           19                   not counted
+Tightest area, share of what routing can fill   108% (gap)    103% (west channel)  108%
+Setup at SS, function mode (ps)                 +14.5         +12.0                -5.3
+Hold at FF (ps)                                 +3.1          +1.1                 +2.1
+Power after the tree (mW)                       108.35        108.30               108.99
+Clock tree cells                                590           800                  1,026
+=============================================== ============= ==================== ==================
+
+o5 keeps the gap (x 112 to 145 um, y 171 to 193 um) at most a fifth filled by a soft placement blockage through both global placements, and drops the blockage after them, because the open tools' DEF reader refuses a blockage that is both soft and partial, and a hard one failed the placement check on the fixed row-end and spare cells under it. The released dies rebuilt byte for byte up to global placement with the setting left empty. Moving the gates into the west channel (o1) took the copies out of the gap but missed setup from ``u_data_path.armed_word[1]`` to the write data of ``u_data_ram_4`` and ``u_data_ram_5``. The remaining 194 tracks lie in the west channel and along the check-bit macro's west edge, where the released die overflows by about 50.
+
+The fix is not in the flow. No trial was routed to the end, because each still overflows, so routed setup, hold, router violations and power are not known for it, and release 1.2 carries run c5's layout. It is the first step for a later Rev C layout, with the check-bit macro's west edge next.
+
 Not run or not checked
 ----------------------
 
 * Rev C has been signed off alone, not in a release run with the four released configurations, and release 1.2 is not made.
 * The testbench is locked as released, so Rev C adds no case to it. It has no case for a control reset alone after a window is set and enabled, which a window copy that misses the reset would fail (design review finding 29; the proof covers it by induction), and no case that reads a gated register in a cycle in which its gate was closed. The testbench's own list of what it does not check is locked with it, so these are listed here.
 * The power figures of the levers alone come from single builds, and a tree or repair drawn again moves the total by up to 0.5 mW after the tree and about 0.2 mW routed. The levers in the combination were each taken out once.
-* The congestion west of the array's top was not taken at its cause (the placement of the write data's channel gates), because detailed routing cleared it.
+* The congestion west of the array's top was not taken on the final layout, because detailed routing cleared it. Its cause and a fix at global route are in Global-route overflow above, not routed.
 * The macros' power is read from the kit's abstract views, which charge the clock pins at every edge, and the fixed estimates of the limits stand for the macros' own power.
 
 CI
