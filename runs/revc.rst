@@ -217,15 +217,17 @@ Unit         Modules                          Method                            
 control      ``ctl_regs``, ``persist_policy`` induction, depth 6                pass
 data_path    ``data_path``                    induction, depth 6                pass
 tag_pipe     ``tag_pipe``, ``victim_select``  induction, depth 6                pass
+read_rule    ``tag_pipe``, ``victim_select``, property on Rev C, induction,     pass
+             ``req_queue``                    depth 9
 ============ ================================ ================================= ==========
 
 ``make revc-proof-selftest`` applies ``tests/cases/revc_copy_reset_missing.patch``, which leaves the control reset out of the window copies' load, and the control proof fails on it with a counterexample at step 4.
 
 The first form of the proof, in release 1.2's run, decided the control pair only by a bounded check to 20 cycles, because its induction did not end within 25 minutes. In the induction step ``window_copy_load``, which has no twin in Rev B, and the copies' relation to their sources were free. A lemma now states that while no load is pending each copy of Rev C equals what its Rev B twin loads at the next edge, and with it the induction passes from depth 5. The lemma is an assertion of the proof, proved with the rest.
 
-The first form also assumed that Rev C's five new way-mux select flops power up as ``e_way`` makes them. They now power up free. The C read register then holds other garbage than Rev B's until the first read, and it reaches ``rsp_data`` in cycles without ``rsp_push``, which the response buffer ignores, so that port is compared only with ``rsp_push``. The data path unit instead assumes that an operation at D which takes the read data at C (a partial write, an evict entry, a response with data that is not a fill) also reads the data macro at D, as the specification's section Issue to data path defines and the tag pipe sets. That rule is assumed, not proved, because the tag pipe's unit cuts ``req_queue``, which makes a partial write's flag. A copy of the data path whose channel-1 select never loads still fails the proof with a counterexample at step 6, so the rule leaves the selects checked.
+The first form also assumed that Rev C's five new way-mux select flops power up as ``e_way`` makes them. They now power up free. The C read register then holds other garbage than Rev B's until the first read, and it reaches ``rsp_data`` in cycles without ``rsp_push``, which the response buffer ignores, so that port is compared only with ``rsp_push``. The data path unit instead assumes that an operation at D which takes the read data at C (a partial write, an evict entry, a response with data that is not a fill) also reads the data macro at D, as the specification's section Issue to data path defines and the tag pipe sets. A fourth unit, ``read_rule``, proves that rule as a property of Rev C's tag pipe with ``req_queue`` kept, which makes a partial write's flag, by induction of depth 9 with four lemmas on the request queue and the replay buffer (no live entry is a partial write with a full mask). The tag pipe's unit compares every flag that the rule reads with Rev B's, so Rev B's tag pipe meets it too. A copy of the data path whose channel-1 select never loads still fails the proof with a counterexample at step 6, so the rule leaves the selects checked, and ``tests/cases/revc_partial_write_no_read.patch``, which lets a partial write hit write at D without a read, fails the ``read_rule`` unit at step 8 as a second self-test case.
 
-``make revc-proof revc-proof-selftest`` on commit 7bf4f05 with the changed proof files took 10 min 58 s on three cores beside the release run: control 49 s, data path 154 s, tag pipe 445 s, self-test 9 s. ``make signoff`` runs both targets. CI runs only the self-test, to keep within its 20-minute aim.
+``make revc-proof revc-proof-selftest`` with the final proof files took 11 min 58 s on seven cores beside the release run: control 38 s, data path 156 s, tag pipe 445 s, read rule 32 s, and the self-test's two cases 9 s and 37 s, each failing with a counterexample. ``make signoff`` runs both targets. CI runs only the self-test, to keep within its 20-minute aim.
 
 Global-route overflow
 ---------------------

@@ -1,6 +1,7 @@
 # run by eco/revc_proof.mk as yosys -y, with PROOF_GOLDEN and PROOF_CANDIDATE (the netlists of Rev B and
 # Rev C from prepare.py), PROOF_RESET_CYCLES (cycles of clk of the first reset) and PROOF_OUT (the miter,
-# RTLIL) in the environment
+# RTLIL) in the environment. With PROOF_GOLDEN empty the candidate's own proof_rule and proof_lemma_* nets
+# are asserted instead of a comparison.
 import os
 import sys
 
@@ -48,7 +49,7 @@ golden = os.environ.get("PROOF_GOLDEN", "")
 candidate = os.environ.get("PROOF_CANDIDATE", "")
 out = os.environ.get("PROOF_OUT", "")
 reset_cycles = int(os.environ.get("PROOF_RESET_CYCLES", "4"))
-for path in (golden, candidate):
+for path in (golden, candidate) if golden else (candidate,):
     if not os.path.isfile(path):
         fail("no netlist " + path)
 
@@ -59,8 +60,9 @@ def run(command):
     ys.run_pass(command, design)
 
 
-run("read_rtlil " + golden)
-run("rename l2_slice gold")
+if golden:
+    run("read_rtlil " + golden)
+    run("rename l2_slice gold")
 run("read_rtlil " + candidate)
 run("rename l2_slice gate")
 
@@ -131,11 +133,22 @@ def ungate(module):
                                                                 len(gates)))
 
 
-for name in ("gold", "gate"):
+for name in ("gold", "gate") if golden else ("gate",):
     ungate(design.module(ident(name)))
 
-# both copies read the same inputs
-run("miter -equiv -flatten -make_assert gold gate miter")
+# both copies read the same inputs. A property compares no outputs, so the candidate's ports take the
+# miter's names and its outputs go, which leaves only the cone of its assertions.
+if golden:
+    run("miter -equiv -flatten -make_assert gold gate miter")
+else:
+    run("rename gate miter")
+    alone = design.module(ident("miter"))
+    for port in list(alone.wires_.values()):
+        if port.port_input:
+            alone.rename(port, ident("in_" + port.name.str().lstrip("\\")))
+        port.port_output = False
+    alone.fixup_ports()
+    run("opt_clean")
 run("hierarchy -top miter")
 top = design.module(ident("miter"))
 
@@ -228,7 +241,8 @@ for (name, offset), (cell, bit) in sorted(flops.items(), key=lambda item: item[0
     top.remove(cell)
     top.addDff(ys.IdString("$auto$power_up_reg_%d" % shared), clock, data, ys.SigSpec(raw))
     shared += 1
-print("miter: %d flop bits of Rev B power up as their Rev C twins" % shared)
+if golden:
+    print("miter: %d flop bits of Rev B power up as their Rev C twins" % shared)
 
 # lemmas that make the claim inductive: every flop of Rev B equals its twin in Rev C, and one that
 # Rev C holds while Rev B loads equals it whenever its readers' qualifier is set
@@ -317,6 +331,18 @@ for register, condition in sorted(CURRENT.items()):
     print("miter: lemma %s of Rev C on %d flop bits equals its Rev B twin's next load under %s"
           % (register, len(bits), condition))
     lemmas += 1
+
+# a property unit's rule and the lemmas that make it inductive, each a net of a checker bound into the RTL
+if not golden:
+    claims = sorted((wire.name.str(), wire) for wire in top.wires_.values()
+                    if wire.name.str().rsplit(".", 1)[-1] == "proof_rule"
+                    or wire.name.str().rsplit(".", 1)[-1].startswith("proof_lemma_"))
+    if not any(name.endswith(".proof_rule") for name, wire in claims):
+        fail("no proof_rule net in " + candidate)
+    for name, wire in claims:
+        check = top.addCell(ident("property_" + name.lstrip("\\").replace(".", "_")), ys.IdString("$assert"))
+        check.setPort(ident("A"), ys.SigSpec(wire))
+        print("miter: %s %s" % ("rule" if name.endswith(".proof_rule") else "lemma", name.lstrip("\\")))
 
 # nothing is compared during the first reset
 for cell in top.cells_.values():

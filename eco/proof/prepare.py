@@ -1,6 +1,6 @@
-# run by eco/revc_proof.mk as yosys -y, with PROOF_UNIT (control, data_path or tag_pipe), PROOF_FILES (one
-# revision's RTL), PROOF_LIBS (the views that give the macros and the clock gate cell their pins) and
-# PROOF_OUT (the netlist, RTLIL) in the environment
+# run by eco/revc_proof.mk as yosys -y, with PROOF_UNIT (control, data_path, tag_pipe or read_rule),
+# PROOF_FILES (one revision's RTL), PROOF_LIBS (the views that give the macros and the clock gate cell their
+# pins) and PROOF_OUT (the netlist, RTLIL) in the environment
 import os
 import sys
 
@@ -18,7 +18,9 @@ D_MISS_FIELDS = ["d_miss_kind", "d_miss_addr"]
 
 # victim_select closes a loop with tag_pipe inside T (allocate and the victim come from tag_pipe's
 # outputs in the same cycle), so the two are proved together. Its clearing walk is taken as free inputs,
-# which the walk's 64 cycles after each core reset are one case of.
+# which the walk's 64 cycles after each core reset are one case of. The read_rule unit is a property of
+# tag_pipe's D outputs, whose partial writes are flagged by req_queue, with its rule and lemmas bound in
+# from the checkers listed.
 UNITS = {
     "control": {"keep": ["ctl_regs", "persist_policy"], "free": [], "qualified": {}},
     "data_path": {
@@ -38,6 +40,12 @@ UNITS = {
             + [("u_tag_pipe.u_sector_state.u_macro." + pin, "u_tag_pipe.u_sector_state.u_macro.wen_in")
                for pin in ("waddr_in", "wdata_in")]
             + [("u_tag_pipe.u_policy_state.u_macro.waddr_in", "u_tag_pipe.u_policy_state.u_macro.wen_in")]),
+    },
+    "read_rule": {
+        "keep": ["tag_pipe", "victim_select", "req_queue"],
+        "free": ["u_victim_select.clearing", "u_victim_select.clear_set"],
+        "qualified": {},
+        "checkers": ["read_rule.sv"],
     },
 }
 
@@ -63,6 +71,7 @@ libs = os.environ.get("PROOF_LIBS", "").split()
 out = os.environ.get("PROOF_OUT", "")
 if not files or not libs or not out:
     fail("PROOF_FILES, PROOF_LIBS and PROOF_OUT are needed")
+files += [os.path.join(os.path.dirname(os.path.abspath(__file__)), name) for name in unit.get("checkers", [])]
 for path in files + libs:
     if not os.path.isfile(path):
         fail("no file " + path)
