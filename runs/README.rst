@@ -177,6 +177,16 @@ Each row is one run of the flow. Setup slack is at SS and hold at FF (at SS for 
      - 0
      - see revc.rst
      - not recorded
+   * - o0 to o7
+     - Rev C at commit 7bf4f05 with trial placement changes for the overflow (o0 none, o5 a soft blockage over the gap under the notch)
+     - global route
+     - +14.5 (o0), +12.0 (o5), -15.2 to +14.5 (flow)
+     - not recorded
+     - +3.1 (o0), +1.1 (o5) (FF, flow)
+     - 1,215 (o0), 194 (o5), 191 to 276
+     - -
+     - see revc.rst
+     - not recorded
 
 Records
 -------
@@ -189,7 +199,7 @@ Records
 * ``fast_die.rst``: the 1.15 GHz die, from release 1.0's layout timed at 870 ps to the final layout (f1 to f4), its gate lists, loop limit and frozen exception list.
 * ``fast_paths.rst``: the five worst setup and hold paths of the 1.15 GHz die's final layout.
 * ``power_baseline.rst``: the power step and its calibration, the breakdown of both dies' Rev B power, and the lever trials p1 to p5.
-* ``revc.rst``: Rev C, the power stepping of the 1.06 GHz die: its base, the levers alone and in the combination, the data path's repair buffers, the tree draws, the final layout's sign-off and power by class, and the proof against the Rev B RTL.
-* ``release_1_0.rst`` and ``release_1_1.rst``: the release runs.
+* ``revc.rst``: Rev C, the power stepping of the 1.06 GHz die: its base, the levers alone and in the combination, the data path's repair buffers, the tree draws, the final layout's sign-off and power by class, the proof against the Rev B RTL, and the overflow trials (o0 to o7).
+* ``release_1_0.rst``, ``release_1_1.rst`` and ``release_1_2.rst``: the release runs.
 
 ``signoff.csv`` holds the figures that run r3 (Rev A) and the Rev B run on its layout recorded, those of the 1.15 GHz die's sign-off runs on f4 and its Rev B, and those of Rev C's run c5, which later sign-off runs are compared with.
