@@ -187,6 +187,16 @@ Each row is one run of the flow. Setup slack is at SS and hold at FF (at SS for 
      - -
      - see revc.rst
      - not recorded
+   * - o5r
+     - Rev C at commit 92ae441 with trial o5's blockage written into a scratch copy of the global placement script, routed, and a partial sign-off (slack, electrical, power, IR, DRC)
+     - routed GDS, partial sign-off
+     - +33.6
+     - 0
+     - +6.5 (FF)
+     - 194 (0 edges short)
+     - 0
+     - not recorded
+     - not recorded
 
 Records
 -------

@@ -251,7 +251,20 @@ Clock tree cells                                590           800               
 
 o5 keeps the gap (x 112 to 145 um, y 171 to 193 um) at most a fifth filled by a soft placement blockage through both global placements, and drops the blockage after them, because the open tools' DEF reader refuses a blockage that is both soft and partial, and a hard one failed the placement check on the fixed row-end and spare cells under it. The released dies rebuilt byte for byte up to global placement with the setting left empty. Moving the gates into the west channel (o1) took the copies out of the gap but missed setup from ``u_data_path.armed_word[1]`` to the write data of ``u_data_ram_4`` and ``u_data_ram_5``. The remaining 194 tracks lie in the west channel and along the check-bit macro's west edge, where the released die overflows by about 50.
 
-The fix is not in the flow. No trial was routed to the end, because each still overflows, so routed setup, hold, router violations and power are not known for it, and release 1.2 carries run c5's layout. It is the first step for a later Rev C layout, with the check-bit macro's west edge next.
+The fix is not in the flow, and release 1.2 carries run c5's layout. After release 1.2's run had started, o5 was routed once (run o5r): a clean clone of commit 92ae441 with the same blockage written into a scratch copy of ``flow/global_place.tcl`` (created with ``odb::dbBlockage_create``, ``setSoft`` and ``setMaxDensity 20`` before the first global placement and destroyed after the second), ``make route LEVEL=l2_slice_revc THREADS=8``, then ``signoff run signoff/l2_slice_revc.toml --only slack,electrical,power,ir,drc``. Its global route reproduced o5's 194 tracks with no edge short of tracks, detailed routing and the repair stage ended with 0 violations, and the partial sign-off passed its five checks (``SIGNOFF PARTIAL``, the other checks not run):
+
+=============================================== ============= =============
+Figure in sign-off                              c5            o5r
+=============================================== ============= =============
+Global-route overflow (tracks)                  1,215         194
+Setup at SS, function mode (ps)                 +38.6         +33.6
+Hold at FF (ps)                                 +7.0          +6.5
+Power on the workload (mW)                      108.31        108.14
+Static IR drop, VDD and VSS                     1.53%, 1.72%  1.53%, 1.72%
+Router violations                               0             0
+=============================================== ============= =============
+
+The blockage takes the overflow down by 84% at a cost of 5 ps of setup and 0.5 ps of hold, both still met, with hold above the 6 ps that the record derives for the chip's flat timing, and power within the 0.2 mW spread between builds. It was not taken into the flow, because that would change Rev C's layout after its sign-off and its release run; the function, equivalence, scan, LVS and other checks were not run on o5r. It is the first step for a later Rev C layout, with the check-bit macro's west edge next.
 
 Not run or not checked
 ----------------------
@@ -259,7 +272,7 @@ Not run or not checked
 * Rev C has been signed off alone, not in a release run with the four released configurations, and release 1.2 is not made.
 * The testbench is locked as released, so Rev C adds no case to it. It has no case for a control reset alone after a window is set and enabled, which a window copy that misses the reset would fail (design review finding 29; the proof covers it by induction), and no case that reads a gated register in a cycle in which its gate was closed. The testbench's own list of what it does not check is locked with it, so these are listed here.
 * The power figures of the levers alone come from single builds, and a tree or repair drawn again moves the total by up to 0.5 mW after the tree and about 0.2 mW routed. The levers in the combination were each taken out once.
-* The congestion west of the array's top was not taken on the final layout, because detailed routing cleared it. Its cause and a fix at global route are in Global-route overflow above, not routed.
+* The congestion west of the array's top was not taken on the final layout, because detailed routing cleared it. Its cause and a fix are in Global-route overflow above; the fix was routed once with a partial sign-off (o5r) and is not in the flow.
 * The macros' power is read from the kit's abstract views, which charge the clock pins at every edge, and the fixed estimates of the limits stand for the macros' own power.
 
 CI
