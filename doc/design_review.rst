@@ -221,7 +221,7 @@ After the power baseline the plan was revised (the goal set from the measured le
      - CI ran 18 min 48 s and once 21 min, and Rev C adds synthesis, placement, checks, equivalence and an early sign-off, at least 2.5 minutes.
      - Moderate
      - The released dies' steps are cut to one function step for the shared RTL and testbench and early sign-offs on the synthesized netlists, since ``make signoff`` rebuilds their layouts byte for byte, and each step's time is recorded.
-     - CI on a clean clone of commit f598a55 with an empty home folder passed its 12 steps in 19 min 16 s on 7 cores beside release 1.2's run, Rev C's steps taking 10 min 12 s, each step's time in ``runs/revc.rst``. Closed.
+     - CI on clean clones of release 1.2's commit (92ae441) with an empty home folder passed its 12 steps in 17 min 16 s with the machine to itself, Rev C's steps taking 9 min 48 s, and in 22 min 22 s on 7 cores beside the release run's sign-off, each step's time in ``runs/revc.rst``. Closed for a machine of CI's own; beside a whole sign-off CI misses its aim by 2 min 22 s.
    * - 29
      - Gated by the write decode alone, the window copies in ``persist_policy`` keep the old base and limit after a control reset alone, and the locked testbench has no such case.
      - Moderate

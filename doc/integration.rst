@@ -79,7 +79,7 @@ STATUS bit 17                   reads 0                                       wa
 
 Each revision has its own set of views below. The timing models of a die's two revisions differ in the set-state logic only.
 
-Rev C of the 1.06 GHz die is a full-layer stepping with Rev B's behaviour at every port, a layout of its own and lower power. It drops in where ``l2_slice_revb`` sits: the outline, pins, pin order, clocks, resets, port budgets, function-mode and shift-mode constraints and SRAM power estimates are those of the 1.06 GHz die, and ``make handoff-check`` finds its abstract's face and pin order equal to Rev A's. Its sign-off (run c5, commit 088a756) reads 108.31 mW on the workload against 111.86 mW for Rev B, setup +38.6 ps at SS and hold +7.0 ps at FF. Its timing models differ from Rev B's, so a chip that takes Rev C must take every view from ``build/l2_slice_revc/handoff/``:
+Rev C of the 1.06 GHz die is a full-layer stepping with Rev B's behaviour at every port, a layout of its own and lower power. It drops in where ``l2_slice_revb`` sits: the outline, pins, pin order, clocks, resets, port budgets, function-mode and shift-mode constraints and SRAM power estimates are those of the 1.06 GHz die, and ``make handoff-check`` finds its abstract's face and pin order equal to Rev A's. Its sign-off (run c5, commit 088a756) reads 108.31 mW on the workload against 111.86 mW for Rev B, setup +38.6 ps at SS and hold +7.0 ps at FF, and release 1.2 (commit 92ae441), whose release run rebuilt its layout and models, found the same figures and the same arcs. Its timing models differ from Rev B's, so a chip that takes Rev C must take every view from ``build/l2_slice_revc/handoff/``:
 
 ========================================================= ============== ============== ==============
 Arc (Rev C, models of commit 088a756)                     SS (ps)        FF (ps)        Rev B, SS / FF

@@ -114,11 +114,11 @@ SLVT to LVT and power recovery         -0.46 (p2)   -0.04            repair buff
 Hold repair of missed ends             -0.43 (p3)   -0.15            hold delay cells -0.27, logic +0.14
 Register gating                        -0.82 (p4)   -0.66            flops -0.57, clock tree -0.14, logic -0.20,
                                                                      repair buffers +0.15, macros +0.09
-Data path (write data, way-mux select) -2.02         -2.03            repair buffers -1.79 (-1.86 feeding
+Data path (write data, way-mux select) -2.02        -2.03            repair buffers -1.79 (-1.86 feeding
                                        (one after                    ``u_data_path``), logic -0.12, clock tree -0.23,
                                        the other)                    flops +0.13
-All, against c0                                     -3.44            repair buffers -1.93, flops -0.48, clock tree
-                                                                     -0.46, logic -0.39, hold cells -0.30
+All, against c0                                     -3.44            repair buffers -1.93, flops -0.48,
+                                                                     clock tree -0.46, logic -0.39, hold cells -0.30
 ====================================== ============ ================ ==================================================
 
 The sizing lever gives little here. With the register gating and the data path changes, synthesis and repair leave few SLVT cells with slack (1,328 of 47,754 on the final layout, against 5,789 on release 1.0's), and the power recovery finds less to take. The hold lever's saving in cells is partly spent by the repair's logic, and the tree lever's saving is half of its yield alone, as expected where the new gates already take leaves off the ungated tree that p1 thinned. The gating's flops saving (0.57 mW) is close to p4's (0.90 mW after the tree, less the tree that p4 drew deeper), and the register gating moves the macros' input-pin power up by 0.09 mW, as p4 did (+0.10 mW), which was not traced. The data path changes hold their yield in the combination.
@@ -223,16 +223,16 @@ read_rule    ``tag_pipe``, ``victim_select``, property on Rev C, induction,     
 
 ``make revc-proof-selftest`` applies ``tests/cases/revc_copy_reset_missing.patch``, which leaves the control reset out of the window copies' load, and the control proof fails on it with a counterexample at step 4.
 
-The first form of the proof, in release 1.2's run, decided the control pair only by a bounded check to 20 cycles, because its induction did not end within 25 minutes. In the induction step ``window_copy_load``, which has no twin in Rev B, and the copies' relation to their sources were free. A lemma now states that while no load is pending each copy of Rev C equals what its Rev B twin loads at the next edge, and with it the induction passes from depth 5. The lemma is an assertion of the proof, proved with the rest.
+The first form of the proof, at commit f598a55, decided the control pair only by a bounded check to 20 cycles, because its induction did not end within 25 minutes. In the induction step ``window_copy_load``, which has no twin in Rev B, and the copies' relation to their sources were free. A lemma now states that while no load is pending each copy of Rev C equals what its Rev B twin loads at the next edge, and with it the induction passes from depth 5. The lemma is an assertion of the proof, proved with the rest.
 
 The first form also assumed that Rev C's five new way-mux select flops power up as ``e_way`` makes them. They now power up free. The C read register then holds other garbage than Rev B's until the first read, and it reaches ``rsp_data`` in cycles without ``rsp_push``, which the response buffer ignores, so that port is compared only with ``rsp_push``. The data path unit instead assumes that an operation at D which takes the read data at C (a partial write, an evict entry, a response with data that is not a fill) also reads the data macro at D, as the specification's section Issue to data path defines and the tag pipe sets. A fourth unit, ``read_rule``, proves that rule as a property of Rev C's tag pipe with ``req_queue`` kept, which makes a partial write's flag, by induction of depth 9 with four lemmas on the request queue and the replay buffer (no live entry is a partial write with a full mask). The tag pipe's unit compares every flag that the rule reads with Rev B's, so Rev B's tag pipe meets it too. A copy of the data path whose channel-1 select never loads still fails the proof with a counterexample at step 6, so the rule leaves the selects checked, and ``tests/cases/revc_partial_write_no_read.patch``, which lets a partial write hit write at D without a read, fails the ``read_rule`` unit at step 8 as a second self-test case.
 
-``make revc-proof revc-proof-selftest`` with the final proof files took 11 min 58 s on seven cores beside the release run: control 38 s, data path 156 s, tag pipe 445 s, read rule 32 s, and the self-test's two cases 9 s and 37 s, each failing with a counterexample. ``make signoff`` runs both targets. CI runs only the self-test, to keep within its 20-minute aim.
+``make revc-proof revc-proof-selftest`` with the final proof files took 11 min 58 s on seven cores beside a run of the release target on commit f598a55 (which a stop of the machine cut off after three configurations had passed; release 1.2 was run again on a later commit): control 38 s, data path 156 s, tag pipe 445 s, read rule 32 s, and the self-test's two cases 9 s and 37 s, each failing with a counterexample. ``make signoff`` runs both targets. CI runs only the self-test, to keep within its 20-minute aim.
 
 Global-route overflow
 ---------------------
 
-After release 1.2's commit, the overflow of run c5 was traced and a fix tried on scratch builds (runs o0 to o7, ``make global_route LEVEL=l2_slice_revc THREADS=4`` from commit 7bf4f05 with a changed copy of the flow, each a single build). o0, the unchanged flow, reproduced c5's global route exactly. Of its 1,215 tracks, 696 lie in the gap between the top of ``u_data_ram_2`` (y 170.7 um) and the notch (y 192.5 um), x 120 to 137 um, through which every route from the die's west side to the miss buffer and the notch's pins passes.
+After commit f598a55, the overflow of run c5 was traced and a fix tried on scratch builds (runs o0 to o7, ``make global_route LEVEL=l2_slice_revc THREADS=4`` from commit 7bf4f05 with a changed copy of the flow, each a single build). o0, the unchanged flow, reproduced c5's global route exactly. Of its 1,215 tracks, 696 lie in the gap between the top of ``u_data_ram_2`` (y 170.7 um) and the notch (y 192.5 um), x 120 to 137 um, through which every route from the die's west side to the miss buffer and the notch's pins passes.
 
 Synthesis makes the channel copies of the write data into 512 two-input gates. Global placement puts both channels' gates at x 74 to 90 um, beside their sources and west of the check-bit macro, because the regions of the way-mux channels and the miss buffer leave them no nearer room. Both copies of a bit then run east side by side, over the macros or through the gap, and add about 1,700 um of horizontal route there, where the released die's shared bus took 189 um. The gap also keeps the miss buffer's cells at the released density (36% of its area).
 
@@ -269,7 +269,6 @@ The blockage takes the overflow down by 84% at a cost of 5 ps of setup and 0.5 p
 Not run or not checked
 ----------------------
 
-* Rev C has been signed off alone, not in a release run with the four released configurations, and release 1.2 is not made.
 * The testbench is locked as released, so Rev C adds no case to it. It has no case for a control reset alone after a window is set and enabled, which a window copy that misses the reset would fail (design review finding 29; the proof covers it by induction), and no case that reads a gated register in a cycle in which its gate was closed. The testbench's own list of what it does not check is locked with it, so these are listed here.
 * The power figures of the levers alone come from single builds, and a tree or repair drawn again moves the total by up to 0.5 mW after the tree and about 0.2 mW routed. The levers in the combination were each taken out once.
 * The congestion west of the array's top was not taken on the final layout, because detailed routing cleared it. Its cause and a fix are in Global-route overflow above; the fix was routed once with a partial sign-off (o5r) and is not in the flow.
@@ -278,7 +277,30 @@ Not run or not checked
 CI
 --
 
-``.ci/run`` on a clean clone of commit f598a55, with an empty build link and an empty home folder, passed its 12 steps in 19 min 16 s. It ran on 7 of the machine's 15 cores (``taskset -c 8-14``, CI's own 8 threads) while release 1.2's run held the other 8, so the time is an upper bound for a machine of its own:
+``.ci/run`` on release 1.2's commit (92ae441) ran twice, each time on a clean clone with an empty build link and ``env -i`` with an empty home folder, and passed its 12 steps both times: in 17 min 16 s with the machine to itself (after the release run), and in 22 min 22 s on 7 of its 15 cores (``taskset -c 8-14``, CI's own 8 threads) while the release run's sign-offs held the other 8. So CI keeps its 20-minute aim on a machine of its own, and misses it by 2 min 22 s beside a whole sign-off.
+
+=================================== ============= ============== ==========
+Step                                Alone (s)     Beside the     Verdict
+                                                  release (s)
+=================================== ============= ============== ==========
+``ci-function`` (1.06 GHz die)      305           454            passed
+``ci-reset`` (1.06 GHz die)         2             2              passed
+``ci-synth-early`` (1.06 GHz die)   72            91             passed
+``ci-synth-early`` (1.15 GHz die)   68            94             passed
+``ci-function`` (Rev C)             304           416            passed
+``ci-reset`` (Rev C)                2             3              passed
+``ci-flow`` (Rev C)                 42            52             passed
+``ci-equivalence`` (Rev C)          12            13             passed
+``ci-early`` (Rev C)                164           156            passed
+``ci-floorplan`` (Rev C)            4             4              passed
+``ci-scan`` (Rev C)                 7             6              passed
+``ci-proof`` (Rev C)                53            50             passed
+Total                               1,035         1,341
+=================================== ============= ============== ==========
+
+Alone, Rev C's steps take 9 min 48 s of it and the two function steps 10 min 9 s. ``ci-proof`` now runs both self-test cases (about 50 s, against 10 s for the first case alone). The ``SCAN SHIFT FAIL`` and reset ``FAIL`` lines in the log are the self-tests' broken copies failing as they must.
+
+Earlier runs: on a clean clone of commit f598a55, with an empty build link and an empty home folder, CI passed its 12 steps in 19 min 16 s on 7 of the machine's 15 cores while a run of the release target on that commit held the other 8:
 
 =================================== ========== ==========
 Step                                Time (s)   Verdict
