@@ -115,7 +115,7 @@ Notch wall pins (279,       x 122.406 um, y 196.668 to         x 98.214 um, the 
 South edge pins (128)       x 4.332 to 85.308 um               x 4.236 to 61.212 um, same order
 =========================== ================================== ==================================
 
-Its sign-off (run cz4, commit d990809) reads 108.26 mW on the workload, setup +15.1 ps at SS and hold +6.8 ps at FF. Its timing models, from the views of that commit's layout:
+Its sign-off (run cz4, commit d990809) reads 108.26 mW on the workload, setup +15.1 ps at SS and hold +6.8 ps at FF, and release 1.3 (commit 04200f5), whose release run rebuilt its layout byte for byte and its views, found the same figures and the same arcs. Its timing models, from the views of that layout:
 
 ========================================================= ============== ==============
 Arc (compact die)                                         SS (ps)        FF (ps)

@@ -261,6 +261,6 @@ Records
 * ``power_baseline.rst``: the power step and its calibration, the breakdown of both dies' Rev B power, and the lever trials p1 to p5.
 * ``revc.rst``: Rev C, the power stepping of the 1.06 GHz die: its base, the levers alone and in the combination, the data path's repair buffers, the tree draws, the final layout's sign-off and power by class, the proof against the Rev B RTL, and the overflow trials (o0 to o7).
 * ``compact.rst``: the compact die, from the study of Rev C's layout and the floorplan trials at global route (cx0 to cx23, cd45 to cd65, ew14, ew18) to the routed runs cz1 to cz4 and the final layout's sign-off.
-* ``release_1_0.rst``, ``release_1_1.rst`` and ``release_1_2.rst``: the release runs.
+* ``release_1_0.rst``, ``release_1_1.rst``, ``release_1_2.rst`` and ``release_1_3.rst``: the release runs.
 
-``signoff.csv`` holds the figures that run r3 (Rev A) and the Rev B run on its layout recorded, those of the 1.15 GHz die's sign-off runs on f4 and its Rev B, and those of Rev C's run c5, which later sign-off runs are compared with.
+``signoff.csv`` holds the figures that run r3 (Rev A) and the Rev B run on its layout recorded, those of the 1.15 GHz die's sign-off runs on f4 and its Rev B, those of Rev C's run c5 and those of the compact die's run cz4, which later sign-off runs are compared with.

@@ -298,7 +298,7 @@ Rev C's layout steps (flow, equivalence, early sign-off, floorplan, scan) are cu
 Not run or not checked
 ----------------------
 
-* Release 1.3 has not been run: no clean checkout has built all six configurations in one ``make signoff`` under the release bars. The released layouts were checked apart from it, in the session's build (not a clean checkout): ``make route THREADS=8`` for ``l2_slice``, ``l2_slice_fast`` and ``l2_slice_revc`` and ``make revb THREADS=8`` for both dies, with the flow of commit 190068d, gave synthesized netlists, final netlists and DEF files equal byte for byte to release 1.2's release run for all five layouts, and the floorplan check read those five final layouts with their own settings with 0 faults.
+* Release 1.3 was run after this record was written (``release_1_3.rst``): on a clean checkout of commit 04200f5 it rebuilt the compact die's layout byte for byte as cz4's, found cz4's 17 recorded figures again (SIGNOFF PASS, 29 checks), and rebuilt release 1.2's five layouts byte for byte. Before it, the released layouts had been checked apart from it, in the session's build (not a clean checkout): ``make route THREADS=8`` for ``l2_slice``, ``l2_slice_fast`` and ``l2_slice_revc`` and ``make revb THREADS=8`` for both dies, with the flow of commit 190068d, gave synthesized netlists, final netlists and DEF files equal byte for byte to release 1.2's release run for all five layouts, and the floorplan check read those five final layouts with their own settings with 0 faults.
 * The trials are single builds, and the tree builder's results move the power after the tree by up to 0.7 mW and the overflow by up to 66 tracks between settings a few microns apart, so cz4's figures are one draw of a chaotic step, recorded as such.
 * The testbench is locked as released, so the compact die adds no case to it. It has no case that a layout could fail and Rev C's could not, and Rev C's two missing cases (a control reset alone after a window write, a read of a gated register while its gate is closed) apply to the compact die alike.
 * The crossing paths between ``ctl_clk`` and ``clk`` read 6.2 ps more hold in the repair's timing than in sign-off on the path measured; the cause of that difference was not traced, and the repair pads those paths by 8 ps on the compact die alone.
