@@ -6,7 +6,7 @@ The slice is delivered as a hard block, ``l2_slice``, for placement beside its m
 Clocks and resets
 -----------------
 
-``ctl_clk`` must be ``clk`` divided by two with rising edges aligned at the block's pins, because paths between the two domains are timed as synchronous and carry no synchronizer. Both clocks enter on the south edge. The control port's budgets count from ``ctl_clk``.
+In function mode ``ctl_clk`` must be ``clk`` divided by two with rising edges aligned at the block's pins, because paths between the two domains are timed as synchronous and carry no synchronizer. Sign-off times those paths with the constraints' clock uncertainty (8 ps for hold, 28 ps for setup) and no other allowance, so the skew between the ``clk`` and ``ctl_clk`` pins, jitter included, must stay within 8 ps at every corner. In shift mode both pins must carry the same 10 ns clock, so the chip bypasses its divider: chain 7 runs from the control flops through a lockup latch on ``ctl_clk`` into core flops, and a divider left in the path breaks that chain in every slice. Both clocks enter on the south edge. The control port's budgets count from ``ctl_clk``.
 
 ``rst_n`` must reset the whole core clock domain of the L2 partition, the crossbar port and the miss controller included, so that no transfer from before a core reset is answered after it. ``ctl_rst_n`` must reset the AXI4-Lite master's interface with the slice. Each reset must be held low for at least four ``ctl_clk`` cycles. Both are asserted asynchronously, and every valid and ready output of the reset domain falls as soon as its reset asserts.
 
@@ -34,8 +34,8 @@ Each budget is the external delay of the interface's inputs and outputs. An inte
 ========================== ========== ========== =============================================
 Interface                  1.06 GHz   1.15 GHz   Reference
 ========================== ========== ========== =============================================
-Crossbar (``xbar_*``)      425 ps     393 ps     mean arrival of ``clk`` at the port registers
-Miss controller (``mc_*``) 330 ps     305 ps     mean arrival of ``clk`` at the port registers
+Crossbar (``xbar_*``)      425 ps     393 ps     mean arrival of ``clk`` at its registers
+Miss controller (``mc_*``) 330 ps     305 ps     mean arrival of ``clk`` at its registers
 AXI4-Lite (``axil_*``)     940 ps     868 ps     mean arrival of ``ctl_clk`` at its registers
 Scan and test, shift mode  3 ns       3 ns       10 ns clocks on both dies
 ========================== ========== ========== =============================================
@@ -61,7 +61,7 @@ Total               12                    48.0                      52.06
 Power and routing
 -----------------
 
-Signals use M2 to M7. M8 and M9 carry power, and the M9 straps are the block's supply pins. The static IR-drop limit of 3% per rail is the block's share, measured from its M9 pins to its cells with the pins held at the supply. The chip's grid adds its own drop from the bumps to those pins, so the chip must land its upper grid on every M9 strap of the block and keep its own share within what remains of the chip's budget.
+Signals use M2 to M7. M8 and M9 carry power, and the M9 straps are the block's supply pins. The static IR-drop limit of 3% per rail is the block's share, measured from its M9 pins to its cells with every M9 strap held at the supply along its whole length. ASAP7 has only V9 and the pad layer above M9, so the chip feeds the straps at discrete landings. The drop from the bumps to the landings and along each strap between them counts in the chip's share, so the chip must land on every M9 strap of the block densely enough to keep that drop within what remains of the chip's budget.
 
 Revisions
 ---------
@@ -142,13 +142,20 @@ Layout               ``l2_slice.gds``                    Copy of the final GDS, 
 Abstract             ``l2_slice.lef``                    ``write_abstract_lef -bloat_occupied_layers`` on the final database
 Netlist              ``l2_slice.v``                      Copy of the final netlist, without tap, decap and filler cells
 Timing, SS           ``l2_slice_SS.lib``                 ``write_timing_model`` in a session with the SS libraries only, the SS
-                                                         SPEF and the function-mode SDC without ``set_driving_cell``
+                                                         SPEF and the function-mode SDC without ``set_driving_cell``, read with
+                                                         ``clock_tree_built`` at 1, so the budgets count from the mean arrival
 Timing, FF           ``l2_slice_FF.lib``                 As at SS, with the FF libraries and the FF SPEF
 Parasitics           ``l2_slice_SS.spef``,               ``extract_parasitics`` with the platform's ``rcx_patterns.rules`` and
                      ``l2_slice_FF.spef``                ``setRC.tcl``, as in the final stage, one session a corner
 Constraints          ``l2_slice.func.sdc``,              Copies of the die's function-mode constraints, ``flow/l2_slice.func.sdc``
                      ``l2_slice.shift.sdc``              or ``flow/l2_slice_fast.func.sdc``, and of ``flow/l2_slice.shift.sdc``,
-                                                         which both dies share
+                                                         which both dies share. Both source the sign-off command's port-budget
+                                                         helper, ``/opt/signoff/sdc.tcl``, and stop at that line without it.
+                                                         Every budget's reference comes from its ``at_mean_arrival``: the clock
+                                                         pin of the register nearest the clock's mean arrival at its registers
+                                                         (macros and clock gates left out) when the clocks are propagated, or
+                                                         ``clock_tree_built`` is 1, as the file is read, and the clock's port
+                                                         otherwise
 Pin order            ``l2_slice.pins.csv``               ``scripts/pin_order.py`` on the final DEF
 SRAM power           ``l2_slice.sram_power.csv``         ``scripts/sram_power.py``: the ``macro_mw`` table of the die's limits,
                                                          ``signoff/l2_slice.limits.toml`` or ``signoff/l2_slice_fast.limits.toml``,

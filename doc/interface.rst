@@ -6,20 +6,20 @@ The slice has five interfaces: crossbar request and response on the west edge, m
 Clocks, resets and test
 -----------------------
 
-============== ====== =========================================================================
+===================== ===== =============================================================================================================================
 Port                  Dir   Function
-============== ====== =========================================================================
-clk                   in    Core clock, 1.06 GHz
-ctl_clk               in    Control clock, ``clk`` divided by two outside, rising edges aligned
+===================== ===== =============================================================================================================================
+clk                   in    Core clock: 1.06 GHz in function mode, 10 ns in shift mode
+ctl_clk               in    Control clock: in function mode ``clk`` divided by two outside, rising edges aligned; in shift mode the same clock as ``clk``
 rst_n                 in    Core domain reset, active low, asynchronous assertion
 ctl_rst_n             in    Control domain reset, active low, asynchronous assertion
 scan_mode             in    Test mode: bypasses the reset synchronizers and enables ``scan_out``
 scan_en               in    Scan shift enable, also the test enable of every clock gate
 scan_in[7:0]          in    Scan chain inputs
 scan_out[7:0]         out   Scan chain outputs, low when ``scan_mode`` is low
-============== ====== =========================================================================
+===================== ===== =============================================================================================================================
 
-Each reset must be held low for at least four ``ctl_clk`` cycles. What each reset does alone is given in the specification (``doc/specification.rst``, Clocks and resets). While a domain's reset is asserted, and for two edges of its clock after release, every valid and ready output of that domain is low. ``xbar_req_ready`` and ``mc_fill_ready`` then stay low for the 64-cycle clearing walk.
+Each reset must be held low for at least four ``ctl_clk`` cycles. What each reset does alone is given in the specification (``doc/specification.rst``, Clocks and resets). While a domain's reset is asserted, and for two edges of its clock after release, every valid and ready output of that domain is low. ``xbar_req_ready`` and ``mc_fill_ready`` then stay low for the 64-cycle clearing walk, so the first request and the first fill can be accepted at the 68th rising edge of ``clk`` after ``rst_n`` rises.
 
 Crossbar request
 ----------------
@@ -49,7 +49,7 @@ xbar_rsp_id[7:0]      out   Identifier of the request answered
 xbar_rsp_err[1:0]     out   Bit 0: a single-bit error was corrected. Bit 1: uncorrectable data
 ===================== ===== =====================================================================
 
-Every accepted request gets exactly one response. Responses of hits leave in acceptance order, and the response of a miss leaves when its fill has passed the pipeline, so responses to different sectors may overtake each other. The crossbar must not reuse an identifier while it is outstanding if it needs to tell responses apart. An uncontended read hit is answered at the sixth edge after its acceptance. With ``xbar_rsp_ready`` high and every request a hit, one request is accepted on every cycle.
+Every accepted request gets exactly one response. Responses of hits leave in acceptance order, except that a request sent to the replay buffer (see Colliding requests) answers after its reissue, and the response of a miss leaves when its fill has passed the pipeline, so responses to different sectors may overtake each other. The crossbar must not reuse an identifier while it is outstanding if it needs to tell responses apart. An uncontended read hit is answered at the sixth edge after its acceptance. With ``xbar_rsp_ready`` high and every request a read or full-sector write hit, one request is accepted on every cycle.
 
 Miss and evict
 --------------
@@ -65,10 +65,10 @@ mc_miss_way[2:0]      out   Way allocated (misses) or way evicted (evicts)
 mc_miss_id[7:0]       out   Identifier of the missing request; 0 for an evict
 mc_miss_data[255:0]   out   Write data (write miss) or the evicted sector (evict); zero for a read miss
 mc_miss_mask[31:0]    out   Byte mask (write miss); all ones for an evict; zero for a read miss
-mc_miss_err           out   The evicted sector holds an uncorrectable word
+mc_miss_err           out   The evicted sector holds an uncorrectable word; 0 on a miss entry
 ===================== ===== ============================================================================
 
-Entries leave in the order the pipeline wrote them. The evict entries of a line precede the miss that replaced it and any later miss for that line. For each miss the miss controller must return exactly one fill with the same set, way, sector and identifier. For a write miss it merges the data under the mask into the sector and returns the result with ``dirty`` set. For an evict it writes the sector to memory and returns nothing. It must take miss entries without waiting for a fill to be accepted.
+Entries leave in the order the pipeline wrote them. A victim's evict entries leave in increasing sector order. The evict entries of a line precede the miss that replaced it and any later miss for that line. For each miss the miss controller must return exactly one fill with the same set, way, sector and identifier. For a write miss it merges the data under the mask into the sector and returns the result with ``dirty`` set. For an evict it writes the sector to memory and returns nothing. It must take miss entries without waiting for a fill to be accepted.
 
 Fill
 ----
@@ -87,7 +87,7 @@ mc_fill_dirty         in    The fill answers a write miss: stored dirty, respons
 mc_fill_err           in    The data is uncorrectable: stored with the poison code, response ``err[1]``
 ===================== ===== ==========================================================================
 
-Fills may return in any order. A fill is accepted only when a response entry is free for it, so it waits for ``xbar_rsp_ready`` but never for the miss port.
+Fills may return in any order. The two-entry fill buffer takes a fill whenever it has room, outside reset and the clearing walk, and a fill leaves it only when a response entry is free, so fills wait for ``xbar_rsp_ready`` but never for the miss port.
 
 Control
 -------
@@ -124,7 +124,7 @@ Registers
 ========= ============= ====== ===========================================================================================
 Address   Name          Reset  Fields
 ========= ============= ====== ===========================================================================================
-0x000     STATUS        0      9:0 count (read only), 16 walk busy (read only), 17 walk overlap (Rev B, write 1 to clear; reads 0 in Rev A), 18 clearing walk (read only)
+0x000     STATUS        0      9:0 count (read only), 16 walk busy (read only), 17 walk overlap (Rev B, write 1 to clear; reads 0 in Rev A), 18 clearing walk (read only; reads 0, since no read is accepted during the walk)
 0x004     CAP           0x200  9:0 cap. A write of a value below the count requests a demotion walk
 0x008     COMMAND       0      Write 1 to bit 0 to request a demotion walk. Reads 0
 0x00C     ECC_INJECT    0      6:0 first bit, 7 first enable, 14:8 second bit, 15 second enable, 17:16 word, 31 armed
@@ -142,7 +142,9 @@ Address   Name          Reset  Fields
 0x048     WIN3_CTRL     0
 ========= ============= ====== ===========================================================================================
 
-Writing ECC_INJECT with bit 31 set arms the injection. Bit 31 reads 1 until the next sector write (full write, write-back or fill) has taken it, then 0. A write with bit 31 clear cancels an armed injection. Bit positions 0 to 63 are data bits of the selected word and 64 to 71 are its check bits 0 to 7. STATUS bit 16 is high from the core-domain strobe of a walk request until the walk ends. STATUS reads the count as it stands in the core domain.
+Bits outside the listed fields read 0 and ignore writes.
+
+Writing ECC_INJECT with bit 31 set arms the injection. Bit 31 reads 1 until the next sector write (full write, write-back or fill) has taken it, then 0. A write with bit 31 clear cancels an armed injection. Bit positions 0 to 63 are data bits of the selected word and 64 to 71 are its check bits 0 to 7. Two enabled positions that are equal flip that bit once, and positions 72 to 127 flip nothing. An armed flip keeps the positions and word of the write that armed it: a later write whose byte-3 strobe is low changes only the fields that read back, and bit 31 still reads 1. STATUS bit 16 is high from the core-domain strobe of a walk request until the walk ends. STATUS returns the count as it stood in the core domain after the ``clk`` edge before the read's acceptance edge.
 
 Colliding requests
 ------------------
@@ -175,4 +177,4 @@ Integration requirements
 * ``rst_n`` resets the whole core clock domain of the L2 partition, and the crossbar port and the miss controller are reset with it.
 * ``ctl_rst_n`` resets the AXI4-Lite master's interface with the slice.
 * The miss controller takes miss entries without waiting for fills, and the crossbar takes responses without waiting for new requests to be accepted.
-* ``ctl_clk`` is ``clk`` divided by two, with aligned rising edges.
+* In function mode ``ctl_clk`` is ``clk`` divided by two, with aligned rising edges. In shift mode it is the same 10 ns clock as ``clk``, so the chip bypasses its divider.

@@ -51,10 +51,10 @@ T      2            Tag compare, sector state, hit or miss, victim choice, use o
 D      3            One data macro and the check-bit macro capture address, enable and write data
 E      4            Macro output through the way mux, with the check bits
 C      5            SEC-DED decode and correction, byte merge, response and miss FIFO entries written
-R      6            ``xbar_rsp_valid`` and data sampled by the crossbar
+R      6            ``xbar_rsp_valid`` and data sampled by the crossbar; a miss entry written at C taken, at the earliest
 ====== ============ =====================================================================================================
 
-An uncontended read hit is accepted at edge 0 and its response is sampled at edge 6, one edge inside the limit of 7 cycles. The queue does not bypass its storage, since the entry written at edge 0 is already at the head for the arbitration that ends at edge 1.
+An uncontended read hit is accepted at edge 0 and its response is sampled at edge 6, one edge inside the limit of 7 cycles. A fill accepted at edge 0 follows the same stages, with its response sampled at edge 6, when a response entry is free and no evict read is waiting. The queue does not bypass its storage, since the entry written at edge 0 is already at the head for the arbitration that ends at edge 1.
 
 Operations and issue priority
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,7 +190,7 @@ Demotion and clearing walks
 
 A demotion walk is requested by writing 1 to the command register, or by writing the cap with a value below the count at the time the write reaches the core. The walker takes one issue slot in two, reads the policy word of one set at I, clears every mark of that set at T and lowers the count by the number cleared. It walks sets 0 to 63 and then stops. A walk request while a walk runs restarts the walker at set 0, so every mark that was present at the last request is cleared when the walk ends. Rev A has no other effect of such a request (see Rev B).
 
-After a core reset the clearing walk writes every set of both register files, one set a cycle: every sector invalid, way 0 the oldest and way 7 the newest, and no marks. The count is zero. ``xbar_req_ready`` and ``mc_fill_ready`` stay low until it ends, 64 cycles after the synchronized reset is released.
+After a core reset the clearing walk writes every set of both register files, one set a cycle: every sector invalid, way 0 the oldest and way 7 the newest, and no marks. The count is zero. ``xbar_req_ready`` and ``mc_fill_ready`` stay low until it ends, 64 cycles after the synchronized reset is released, so the first request and the first fill can be accepted at the 68th rising edge of ``clk`` after ``rst_n`` rises.
 
 Error correction
 ----------------
@@ -201,9 +201,9 @@ The poison code of a word is its check code XOR 0x03. Its syndrome has weight tw
 
 A response's ``err[0]`` is set when some word of the sector was corrected, and ``err[1]`` when some word was uncorrectable. Corrected data is not written back. An evict entry carries the sector as read (corrected where possible) and ``mc_miss_err`` set when some word was uncorrectable.
 
-A partial write corrects the words it reads. A word whose mask bytes are all set takes the new data and a fresh code. Any other word that had an uncorrectable error is written with the poison code over the merged data, and the response carries ``err[1]``. The response of a partial write reports only the words that the write keeps in part, because a word it replaces whole loses its error.
+A partial write corrects the words it reads. A word whose mask bytes are all set takes the new data and a fresh code. Any other word that had an uncorrectable error is written with the poison code over the merged data, and the response carries ``err[1]``. The response of a partial write reports every word that the write does not replace whole, because a word it replaces whole loses its error.
 
-Error injection arms one flip of one or two bits of one word in the next sector write (full write, write-back or fill). The positions 0 to 63 select data bits and 64 to 71 select check bits 0 to 7 of that word's code.
+Error injection arms one flip of one or two bits of one word in the next sector write (full write, write-back or fill). The positions 0 to 63 select data bits and 64 to 71 select check bits 0 to 7 of that word's code. Two enabled positions that are equal flip that bit once, and positions 72 to 127 flip nothing.
 
 Clocks and resets
 -----------------
@@ -215,7 +215,7 @@ Clock       Port       Function mode  Shift mode     Sinks
 ``ctl_clk`` ctl_clk    1.886 ns       10 ns          ``ctl_regs``
 =========== ========== ============== ============== ===========================================================
 
-``ctl_clk`` is ``clk`` divided by two outside the slice, with rising edges aligned. The clocks are synchronous, so paths between them are timed by static timing analysis and need no synchronizer. A control-domain event (a command write, a cap write, an injection arm, a status write) toggles a register in the control domain, and the core domain compares it with its own copy, which gives exactly one single-cycle strobe per event.
+In function mode ``ctl_clk`` is ``clk`` divided by two outside the slice, with rising edges aligned. In shift mode both pins carry the same 10 ns clock, so the chip bypasses its divider, because chain 7 runs from the control flops through the lockup latch on ``ctl_clk`` into core flops. The clocks are synchronous, so paths between them are timed by static timing analysis and need no synchronizer. A control-domain event (a command write, a cap write, an injection arm, a status write) toggles a register in the control domain, and the core domain compares it with its own copy, which gives exactly one single-cycle strobe per event.
 
 ``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each is asserted asynchronously and released through a two-stage ``reset_sync``. All other registers use the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. Every ready and valid output is the AND of its register and its domain's synchronized reset, so it falls as soon as the reset asserts.
 
@@ -229,9 +229,12 @@ Reset         Minimum length                  Effect of this reset alone
                                               ends. A control-domain event in flight is dropped without a strobe.
 ``ctl_rst_n`` 4 cycles of ``ctl_clk``         Windows disabled (base, size and ratio zero), cap 512, injection fields
                                               zero and an armed injection cancelled, AXI4-Lite transfers in flight
-                                              dropped. Cache contents, marks, count and a running walk are kept, and the
+                                              dropped. The core sees the windows and the cap at their reset values
+                                              within four ``clk`` cycles of the reset's assertion. Cache contents, marks,
+                                              count, a running walk and the walk overlap flag (Rev B) are kept, and the
                                               reset itself starts no walk. An event written before the reset asserted
-                                              may still reach the core domain.
+                                              may still reach the core domain, but an injection that it arms is
+                                              cancelled.
 ============= =============================== ===========================================================================
 
 The minimum length covers the two-stage synchronizer of each domain, the two-cycle transfer of a control event and one ``ctl_clk`` cycle for the AXI4-Lite handshake, with margin. Both resets may be asserted together and released in either order. ``rst_n`` is the reset of the whole core clock domain of the L2 partition, so the crossbar port and the miss controller are reset with it and no transfer from before a core reset is answered after it.
